@@ -321,9 +321,13 @@ gets either the old or the new value.
 Resets
 ------
 
-Each reset asserts asynchronously and is released through two flops on its
-own clock. Counting from the first clock edge at which the reset input is
-sampled high as edge 1, the logic leaves reset at edge 2.
+Each reset input is sampled by two flops on its own clock, for assertion and
+for release, so the internal resets change only right after a clock edge.
+Counting the first clock edge at which the reset input is sampled at its new
+level as edge 1, the logic enters or leaves reset right after edge 2. Every
+flop, memory control included, therefore changes in step with the clock, and
+an access that a memory took at edge 2 or earlier completes. The clock must
+run while a reset is low, for at least three of its cycles.
 
 rst_n alone
 ~~~~~~~~~~~
@@ -333,7 +337,7 @@ rst_n alone
   sent for it. The previous-line-valid flag is cleared, and c is set to
   carrier_init.
 - The registers and the contents of every memory are kept.
-- res_valid falls with rst_n. Beats are ignored until
+- res_valid is low from edge 2 after rst_n falls. Beats are ignored until
   the core is out of reset. A pix_sol beat is taken from clk edge 3 on.
 - The AXI slave keeps serving registers. Memory accesses are refused with
   SLVERR until edge 3.

@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, working concrete cases through it and recomputing its budgets.
+A second round of cases came later, and the specification carries the fixes of
+both. Each row gives the failing case, its severity, the fix or the reason for
+none, and the bench run, assertion or flow run that covers it. Bench runs are
+named by their plusargs (``test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A registered res_ready cannot keep valid/ready: a word shown while ready
+       falls is either lost or shown twice.
+     - serious
+     - res_ready drives the output register's load enable and a one-word skid
+       select directly; only the FIFO side uses the registered copy.
+     - test=ready_random (ready toggled every cycle, each word once and in
+       order); placed and signed-off timing of res_ready
+   * - Settings copied at line start reach the previous line's last windows,
+       which are still in the lanes when the next pix_sol arrives.
+     - serious
+     - Settings are captured once, at the taken pix_sol, into a two-entry
+       store indexed by line parity, which travels with every window and
+       column.
+     - test=config_change
+   * - The across-line unwrap has no valid first line after power-up, core
+       reset or a bad line.
+     - serious
+     - Previous-line-valid flag, cleared by core reset and by a cut line;
+       while clear, gy is 0 and the across-line step is skipped.
+     - test=reset_core, test=framing; gate simulation from random starts
+   * - A memory-window request waits for ever while the core is in reset, or
+       for a coefficient slot that streaming never leaves.
+     - serious
+     - Memory accesses are refused with SLVERR during core reset;
+       coefficients are served only while disabled and idle.
+     - test=reset_core, test=axi_collide
+   * - An output overflow at a line end drops res_eol and joins two lines.
+     - serious
+     - One FIFO entry is kept for the line end; after a drop the rest of the
+       line is dropped except its last word.
+     - test=stall_eol
+   * - Peak interpolation cannot meet 16 cycles, since the neighbours of a
+       late bin left the bit-reversed stream long before.
+     - serious
+     - Integer peak bin and a tracker with a power-of-two gain, 10 cycles.
+     - tracker assertion of the 16-cycle bound; test=carrier_sweep
+   * - The tracked centre changes during a window's own sideband read.
+     - minor
+     - The lane latches the centre once, at the start of the read, and carries
+       it with the window.
+     - test=carrier_sweep
+   * - 7.9 µm² a logic cell is too small for this kit, which has no adder cells
+       and gives flops without reset a tie cell.
+     - serious
+     - 10 µm² a logic cell, tie cells counted; outline fixed from the
+       measured area at RTL freeze.
+     - trial synthesis record in runs/
+   * - The lanes are too dense in a 1,780 µm strip and the back-end pairs do not
+       fit 900 µm with halos and a corridor.
+     - serious
+     - Lanes 2,000 µm and back end 850 µm in the first outline, redone from
+       the measured area.
+     - floorplan check script; placed density
+   * - Separate clk and aclk trees give about 2 ns of skew on every crossing.
+     - serious
+     - aclk is a gated branch of clk's one tree (aclken port, divide-by-two
+       generated clock at the gate).
+     - clock report script after the tree
+   * - Tracker stage count over 16 with interpolation and a multiplier.
+     - minor
+     - as the peak interpolation row
+     - as that row
+   * - SRAM fast corner and access figures were quoted wrongly.
+     - minor
+     - The memory table uses fast_1p32V_m55C and 4.88 to 5.57 ns.
+     - corner set-up in the timing reports
+   * - An asynchronous reset of one domain clears memory enables and addresses
+       inside the macro's setup and hold window, and changes register outputs
+       under running core flops.
+     - serious
+     - Both resets are sampled by two flops for assertion too, so they reach
+       every flop right after a clock edge; memory controls fall together
+       and are timed to the next edge.
+     - test=reset_core, test=reset_axi (memory contents compared after
+       resets); timing of the reset nets
+   * - One dropped beat misaligns a lane, and its last window ends short.
+     - serious
+     - The first lost beat cuts the line in all lanes; the line is padded to
+       full length, emitted whole and marked bad.
+     - test=overrate
+   * - Stages copy live registers at different times, and an AXI reset gives
+       a line in flight default settings in its later stages.
+     - serious
+     - as the settings row: one capture at pix_sol, kept outside the AXI reset
+     - test=config_change, test=reset_axi
+   * - The centre that a window uses depends on the search band and on input
+       gaps: a narrow band lets a window use its own peak.
+     - serious
+     - Windows are numbered in taking order, and the sideband read of window
+       g waits until the tracker has applied window g-1.
+     - test=carrier_sweep (narrow band and input gaps)
+   * - A stall over two line ends loses a whole line and its res_eol.
+     - serious
+     - Line ends that find no entry are counted and sent later as zero words
+       with res_eol, in line order, ahead of later lines.
+     - test=stall_eol
+   * - The single-delay-feedback FFT delivers a window's bins only while the
+       next window enters, so the last windows of a line before a pause never
+       leave, and a plain flush frame would overflow the lane FIFO at
+       back-to-back lines.
+     - serious
+     - Windows are numbered across lines and dealt out in that order, which
+       gives every lane at least 128 idle cycles at a line boundary; a lane
+       flushes only after 192 idle cycles. Lines follow each other within 32
+       cycles or at least 352 apart.
+     - test=gap_lines, test=workload
