@@ -142,8 +142,8 @@ beat while enable is 0. The processing settings of the line are captured in
 the cycle of its pix_sol beat.
 
 At two lanes, the next line's pix_sol must come either at most 32 cycles after
-the previous pix_eol beat, or at least 352 cycles after it. A lane that has
-waited 192 cycles for a sample runs a flush frame of 256 cycles, and a line
+the previous pix_eol beat, or at least 640 cycles after it. A lane that has
+waited 192 cycles for a sample runs flush frames for 512 cycles, and a line
 that starts between those bounds can overflow the lane FIFOs.
 
 Errors on the pixel port
