@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${1:-$root/build/fft}
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+rtl=$root/rtl
+passed=0
+failed=0
+mkdir -p "$work"
+
+record() {
+    if [ "$1" -eq 0 ] && grep -q "TB PASS" "$work/$2.log"; then
+        passed=$((passed + 1))
+        grep "TB PASS" "$work/$2.log"
+    else
+        failed=$((failed + 1))
+        echo "$2 failed, see $work/$2.log"
+    fi
+}
+
+build() {
+    local name=$1
+    shift
+    verilator --binary --timing -Wno-fatal --assert -DFUNCTIONAL -j 4 -Mdir "$work/obj_$name" -o tb "$@" > "$work/build_$name.log" 2>&1
+}
+
+python3 "$root/tb/unit/fft_ref.py" > "$work/numpy.log" 2>&1
+status=$?
+cat "$work/numpy.log"
+if [ $status -eq 0 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+
+python3 "$root/tb/unit/fft_vectors.py" --out "$work/vectors" || exit 1
+
+fft_sources=("$rtl/fap_fft_sdf.sv" "$rtl/fap_fft_stage.sv" "$rtl/fap_twiddle.sv" "$rtl/fap_twiddle_rom256.sv"
+    "$rtl/fap_twiddle_rom64.sv" "$rtl/fap_twiddle_rom16.sv" "$rtl/fap_sram_1p64x64.sv"
+    "$kit/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+for config in "fft256 256 0" "ifft64 64 1"; do
+    set -- $config
+    build "$1" --top-module fap_fft_tb -GN="$2" -GINVERSE="$3" "$root/tb/unit/fap_fft_tb.sv" "${fft_sources[@]}"
+    for seed in 1 2 3; do
+        "$work/obj_$1/tb" +vectors="$work/vectors/$1" +seed=$seed > "$work/$1_seed$seed.log" 2>&1
+        record $? "$1_seed$seed"
+    done
+done
+
+build window --top-module fap_window_mult_tb "$root/tb/unit/fap_window_mult_tb.sv" "$rtl/fap_window_mult.sv" \
+    "$rtl/fap_sram_1p256x16.sv" "$kit/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+"$work/obj_window/tb" > "$work/window.log" 2>&1
+record $? window
+
+build sram --top-module fap_sram_wrappers_tb "$root/tb/unit/fap_sram_wrappers_tb.sv" "$rtl/fap_sram_1p256x64.sv" \
+    "$rtl/fap_sram_2p256x32.sv" "$kit/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+    "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+"$work/obj_sram/tb" > "$work/sram.log" 2>&1
+record $? sram
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
