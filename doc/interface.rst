@@ -348,10 +348,10 @@ aresetn alone
 - The registers return to their reset values, so enable becomes 0. The core
   finishes the line in progress under the settings it captured and then takes
   no new line.
-- s_axi_awready, s_axi_wready and s_axi_arready are low from the aclk edge
-  after aresetn falls, and s_axi_bvalid and s_axi_rvalid fall. A request
-  present at aclk edge 3 after the release is served.
-- The sticky bits are cleared, and irq is low.
+- s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and s_axi_rvalid
+  are low from aclk edge 2 after aresetn falls. A request present at aclk
+  edge 3 after the release is served.
+- The sticky bits are cleared, and irq is low from aclk edge 2.
 
 Both together
 ~~~~~~~~~~~~~
