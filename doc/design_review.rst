@@ -120,5 +120,5 @@ named by their plusargs (``test=...``).
      - Windows are numbered across lines and dealt out in that order, which
        gives every lane at least 128 idle cycles at a line boundary; a lane
        flushes only after 192 idle cycles. Lines follow each other within 32
-       cycles or at least 640 apart.
+       cycles or at least 720 apart.
      - test=gap_lines, test=workload

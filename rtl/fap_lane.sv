@@ -14,6 +14,7 @@ module fap_lane (
   input  logic             smp_par,
   input  logic             smp_mark,
   input  logic             smp_last_of_line,
+  input  logic             line_active,       // the distributor is taking or padding a line
 
   // LINE SETTINGS
   input  logic [1:0][6:0]  cfg_band_lo,
@@ -103,7 +104,9 @@ module fap_lane (
       windows_in_fft <= '0;
       sample_index   <= '0;
     end else begin
-      if (take || flushing) idle_cycles <= '0;
+      // Slow pixels inside a line can leave a lane without samples for longer than the wait,
+      // so the wait counts only once the line has ended.
+      if (take || flushing || line_active) idle_cycles <= '0;
       else if (idle_cycles != 8'(FLUSH_WAIT)) idle_cycles <= idle_cycles + 8'd1;
 
       // Flush frames follow one another until the window's bins are stored, because the FFT's

@@ -72,8 +72,6 @@ module fap_peak_search (
   logic       frame_par_in;
   logic [7:0] seq_in;
   logic       mark_in;
-  logic [7:0] seq_out;
-  logic       mark_out;
   logic [6:0] bin;
   logic [6:0] band_lo;
   logic [6:0] band_hi;
@@ -92,30 +90,26 @@ module fap_peak_search (
   assign empty_done = in_valid && in_first && band_empty[frame_par_in];
 
   // FRAME TAGS
-  // The input copy follows the frame entering the search. The output copy is taken when the
-  // last band bin enters, because the next frame can start before that bin leaves the pipeline.
+  // The input copy follows the frame entering the search. The tags of a finished band travel
+  // down the pipeline beside its last-bin mark, because the next frame can finish its own
+  // band (an empty one at its first slot) before that mark reaches the compare.
+  logic [7:0] seq_done;
+  logic       mark_done;
+
   assign frame_par_in = in_first ? frame_par : par_held;
+  assign seq_done     = (in_first || empty_done) ? frame_seq : seq_in;
+  assign mark_done    = (in_first || empty_done) ? frame_mark : mark_in;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       par_held <= 1'b0;
       seq_in   <= '0;
       mark_in  <= 1'b0;
-      seq_out  <= '0;
-      mark_out <= 1'b0;
     end else begin
       if (in_valid && in_first) begin
         par_held <= frame_par;
         seq_in   <= frame_seq;
         mark_in  <= frame_mark;
-      end
-      if (band_last) begin
-        seq_out  <= in_first ? frame_seq : seq_in;
-        mark_out <= in_first ? frame_mark : mark_in;
-      end
-      if (empty_done) begin
-        seq_out  <= frame_seq;
-        mark_out <= frame_mark;
       end
     end
   end
@@ -171,6 +165,8 @@ module fap_peak_search (
   logic [DEPTH-1:0] first_pipe;
   logic [DEPTH-1:0] par_pipe;
   logic [6:0]       bin_pipe [DEPTH];
+  logic [7:0]       seq_pipe [DEPTH+1];
+  logic [DEPTH:0]   mark_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,6 +185,10 @@ module fap_peak_search (
   always_ff @(posedge clk) begin
     bin_pipe[0] <= bin;
     for (int i = 1; i < DEPTH; i++) bin_pipe[i] <= bin_pipe[i-1];
+    seq_pipe[0]  <= seq_done;
+    mark_pipe[0] <= mark_done;
+    for (int i = 1; i <= DEPTH; i++) seq_pipe[i] <= seq_pipe[i-1];
+    for (int i = 1; i <= DEPTH; i++) mark_pipe[i] <= mark_pipe[i-1];
   end
 
   // COMPARE, TWO STAGES
@@ -268,9 +268,9 @@ module fap_peak_search (
       if (pk_valid && pk_ready) pk_valid <= 1'b0;
       if (cmp_last) begin
         pk_valid <= 1'b1;
-        pk_seq   <= seq_out;
+        pk_seq   <= seq_pipe[DEPTH];
         pk_bin   <= take ? cmp_bin : best_bin;
-        pk_ok    <= (take ? cmp_above : best_above) && cmp_band && !mark_out;
+        pk_ok    <= (take ? cmp_above : best_above) && cmp_band && !mark_pipe[DEPTH];
       end
     end
   end

@@ -216,6 +216,7 @@ module fap_top #(
       .smp_par          (smp_par[i]),
       .smp_mark         (smp_mark[i]),
       .smp_last_of_line (smp_last_of_line[i]),
+      .line_active      (line_active),
       .cfg_band_lo      (cfg_band_lo),
       .cfg_band_hi      (cfg_band_hi),
       .cfg_threshold    (cfg_threshold),
