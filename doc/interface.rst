@@ -142,8 +142,8 @@ beat while enable is 0. The processing settings of the line are captured in
 the cycle of its pix_sol beat.
 
 At two lanes, the next line's pix_sol must come either at most 32 cycles after
-the previous pix_eol beat, or at least 720 cycles after it. A lane that has
-had no sample for 192 cycles after a line's last beat runs flush frames for 512
+the previous pix_eol beat, or at least 600 cycles after it. A lane that has
+had no sample for 48 cycles after a line's last beat runs flush frames for 512
 cycles, and a line that starts between those bounds can overflow the lane
 FIFOs.
 

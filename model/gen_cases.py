@@ -205,7 +205,7 @@ def gap_lines(rng):
     pixels = moving_fringes(rng, 4)
     return [
         Line(pixels[0], DEFAULT, gap=31),
-        Line(pixels[1], DEFAULT, gap=719),
+        Line(pixels[1], DEFAULT, gap=599),
         Line(pixels[2], DEFAULT, gap=5000),
         Line(pixels[3], DEFAULT),
     ]
@@ -484,7 +484,7 @@ Scenarios
    * - axi_collide
      - two back-to-back lines
    * - gap_lines
-     - gaps of 31, 719 and 5,000 idle cycles, the two bounds of the pixel port's gap rule
+     - gaps of 31, 599 and 5,000 idle cycles, the two bounds of the pixel port's gap rule
 """
 
 

@@ -51,7 +51,7 @@ module fap_lane (
 
   output logic             lane_idle
 );
-  localparam int FLUSH_WAIT    = 192;   // idle cycles before a flush frame
+  localparam int FLUSH_WAIT    = 48;    // idle cycles after a line before a flush frame
 
   // SETTINGS AND TRACKER REGISTERS
   // The shared settings and the tracked centre fan out to every lane, so each lane takes its
