@@ -90,7 +90,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config.tcl",
     "sdc": [
       "constraints/fap_func.sdc"
     ]

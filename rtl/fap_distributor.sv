@@ -277,7 +277,7 @@ module fap_distributor #(
   assign idle = (state == IDLE) && !(in_valid && in_sol && in_enable) && (&fifo_empty) && store_idle;
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (lane_a <= LAST_LANE) else $error("lane index out of range");
       assert (!(write && (target == '0))) else $error("beat without a lane");

@@ -51,6 +51,11 @@ module fap_lane (
 
   output logic             lane_idle
 );
+
+  // EARLY DECLARATIONS
+  logic        fft_in_en;
+  logic        ifft_in_en;
+  logic [5:0]  ifft_in_count;
   localparam int FLUSH_WAIT    = 48;    // idle cycles after a line before a flush frame
 
   // SETTINGS AND TRACKER REGISTERS
@@ -187,7 +192,6 @@ module fap_lane (
   end
 
   // FFT-256
-  logic        fft_in_en;
   logic [7:0]  fft_in_count;
   logic        fft_out_en;
   logic        fft_out_first;
@@ -409,8 +413,6 @@ module fap_lane (
   end
 
   // INVERSE FFT-64
-  logic        ifft_in_en;
-  logic [5:0]  ifft_in_count;
   logic        ifft_out_en;
   logic        ifft_out_first;
   logic [15:0] ifft_out_re;

@@ -102,7 +102,7 @@ module fap_lane_fifo #(
   assign empty     = (count == '0) && !out_valid;
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(wr_en && full)) else $error("lane FIFO written while full");
     end

@@ -232,7 +232,7 @@ module fap_tracker #(
   end
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(diff_valid && diff_ok && c_sum[15])) else $error("tracker c out of range");
       for (int lane = 0; lane < LANES; lane++) begin
