@@ -245,8 +245,10 @@ module fap_backend #(
   assign line_write = valid[7] && index[7][1:0] == 2'd3;
 
   always_ff @(posedge clk) begin
-    if (valid[7]) begin
-      line_collect[16*index[7][1:0] +: 16] <= v7;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (valid[7] && index[7][1:0] == 2'(lane)) begin
+        line_collect[16*lane +: 16] <= v7;
+      end
     end
   end
 

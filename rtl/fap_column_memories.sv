@@ -30,12 +30,12 @@ module fap_column_memories (
   logic [3:0]    men;
   logic [3:0]    wen;
   logic [3:0]    ren;
-  logic [7:0]    addr [4];
+  logic [3:0][7:0]  addr;
   logic [15:0]   din;
   logic [1:0]    write_lane;
   logic [63:0]   bm;
   logic          read_half;
-  logic [63:0]   dout [4];
+  logic [3:0][63:0] dout;
 
   logic          req_q;
   access_state_t state;
@@ -100,9 +100,23 @@ module fap_column_memories (
   end
 
   // The read data is in dout_q two edges after the macro samples the read, and is taken one edge later.
+  logic [63:0] axi_word;
+  logic [15:0] axi_column;
+
+  assign axi_word = dout[axi_macro];
+
+  always_comb begin
+    case (axi_lane)
+      2'd0:    axi_column = axi_word[15:0];
+      2'd1:    axi_column = axi_word[31:16];
+      2'd2:    axi_column = axi_word[47:32];
+      default: axi_column = axi_word[63:48];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (state == WAIT_DATA && wait_count == 2'd0) begin
-      mem_rdata <= dout[axi_macro][16*axi_lane +: 16];
+      mem_rdata <= axi_column;
     end
   end
 
@@ -138,8 +152,9 @@ module fap_column_memories (
   end
 
   always_comb begin
-    bm = '0;
-    bm[16*write_lane +: 16] = 16'hffff;
+    for (int lane = 0; lane < 4; lane++) begin
+      bm[16*lane +: 16] = (write_lane == 2'(lane)) ? 16'hffff : 16'h0000;
+    end
   end
 
   // MACROS
