@@ -76,8 +76,11 @@ def gain_table():
 
 # SYNTHETIC FRINGE
 
-def fringe(rng, carrier, amplitude=1400, bump=(2.5, 250.0, 4000.0), ripple=(0.6, 3000.0, 0.0), noise=3):
-    """One line of pixels: a carrier (bins, constant or a function of the pixel) with a phase bump and ripple."""
+def fringe(rng, carrier, amplitude=1400, bump=(2.5, 250.0, 4000.0), ripple=(0.6, 3000.0, 0.0), noise=3, tone=None):
+    """One line of pixels: a carrier (bins, constant or a function of the pixel) with a phase bump and ripple.
+
+    tone is an optional second pure tone (bin, amplitude), used to put a strong peak just outside the search band.
+    """
     height, width, position = bump
     ripple_height, ripple_period, ripple_shift = ripple
     pixels = []
@@ -88,6 +91,8 @@ def fringe(rng, carrier, amplitude=1400, bump=(2.5, 250.0, 4000.0), ripple=(0.6,
         distortion = (height * math.exp(-((p - position) / width) ** 2)
                       + ripple_height * math.sin(2 * math.pi * (p - ripple_shift) / ripple_period))
         value = 2048 + size * math.cos(phase + distortion) + rng.randint(-noise, noise)
+        if tone is not None:
+            value += tone[1] * math.cos(2 * math.pi * tone[0] * p / 256)
         pixels.append(min(4095, max(0, int(math.floor(value + 0.5)))))
         phase += 2 * math.pi * frequency / 256
     return pixels
@@ -171,7 +176,7 @@ def carrier_sweep(rng):
     weak_tail = lambda p: 1400 if p < 2800 else 110  # noqa: E731
     return [
         Line(fringe(rng, ramp(52.0, 78.0)), sweep),
-        Line(fringe(rng, ramp(45.0, 35.0), bump=(1.5, 300.0, 5000.0)), sweep),
+        Line(fringe(rng, ramp(45.0, 35.0), bump=(1.5, 300.0, 5000.0), amplitude=1000, tone=(108.0, 600)), sweep),
         Line(fringe(rng, 98.0, amplitude=weak_tail, bump=(1.5, 300.0, 1500.0)), sweep),
         Line(fringe(rng, 64.0, amplitude=110, bump=(1.5, 300.0, 6000.0)), sweep),
     ]
