@@ -176,7 +176,7 @@ def carrier_sweep(rng):
     weak_tail = lambda p: 1400 if p < 2800 else 110  # noqa: E731
     return [
         Line(fringe(rng, ramp(52.0, 78.0)), sweep),
-        Line(fringe(rng, ramp(45.0, 35.0), bump=(1.5, 300.0, 5000.0), amplitude=1000, tone=(108.0, 600)), sweep),
+        Line(fringe(rng, ramp(45.0, 35.0), bump=(1.5, 300.0, 5000.0), amplitude=900, tone=(108.0, 1100)), sweep),
         Line(fringe(rng, 98.0, amplitude=weak_tail, bump=(1.5, 300.0, 1500.0)), sweep),
         Line(fringe(rng, 64.0, amplitude=110, bump=(1.5, 300.0, 6000.0)), sweep),
     ]
