@@ -119,6 +119,6 @@ named by their plusargs (``test=...``).
      - serious
      - Windows are numbered across lines and dealt out in that order, which
        gives every lane at least 128 idle cycles at a line boundary; a lane
-       flushes only 48 cycles after a line ends with no new line. Lines follow
+       flushes only 40 cycles after a line ends with no new line. Lines follow
        each other within 32 cycles or at least 600 apart.
      - test=gap_lines, test=workload

@@ -143,7 +143,7 @@ the cycle of its pix_sol beat.
 
 At two lanes, the next line's pix_sol must come either at most 32 cycles after
 the previous pix_eol beat, or at least 600 cycles after it. A lane that has
-had no sample for 48 cycles after a line's last beat runs flush frames for 512
+had no sample for 40 cycles after a line's last beat runs flush frames for 512
 cycles, and a line that starts between those bounds can overflow the lane
 FIFOs.
 

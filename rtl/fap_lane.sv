@@ -56,7 +56,7 @@ module fap_lane (
   logic        fft_in_en;
   logic        ifft_in_en;
   logic [5:0]  ifft_in_count;
-  localparam int FLUSH_WAIT    = 48;    // idle cycles after a line before a flush frame
+  localparam int FLUSH_WAIT    = 40;    // idle cycles after a line before a flush frame
 
   // SETTINGS AND TRACKER REGISTERS
   // The shared settings and the tracked centre fan out to every lane, so each lane takes its

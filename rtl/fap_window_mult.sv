@@ -4,7 +4,7 @@ module fap_window_mult (
     input  logic               rst_n,
     input  logic               scan_en,
 
-    // samples, a free-running pipeline qualified by a valid bit, four cycles from in_valid to out_valid
+    // samples, a free-running pipeline qualified by a valid bit, five cycles from in_valid to out_valid
     input  logic               in_valid,
     input  logic               in_first,
     input  logic [7:0]         in_index,
@@ -36,10 +36,12 @@ module fap_window_mult (
     logic               memory_read;
     logic [7:0]         memory_address;
     logic [15:0]        coefficient;
-    logic [2:0]         valid_pipe;
-    logic [2:0]         first_pipe;
+    logic [3:0]         valid_pipe;
+    logic [3:0]         first_pipe;
     logic signed [11:0] centred_1;
     logic signed [11:0] centred_2;
+    logic signed [11:0] centred_3;
+    logic [15:0]        coefficient_q;      // copy for the products, off the macro's read path
     logic signed [20:0] product_low;
     logic signed [20:0] product_high;
     logic signed [27:0] product;
@@ -100,10 +102,10 @@ module fap_window_mult (
             out_valid <= 1'b0;
             out_first <= 1'b0;
         end else begin
-            valid_pipe <= {valid_pipe[1:0], in_valid};
-            first_pipe <= {first_pipe[1:0], in_first};
-            out_valid <= valid_pipe[2];
-            out_first <= first_pipe[2];
+            valid_pipe <= {valid_pipe[2:0], in_valid};
+            first_pipe <= {first_pipe[2:0], in_first};
+            out_valid <= valid_pipe[3];
+            out_first <= first_pipe[3];
         end
     end
 
@@ -112,8 +114,10 @@ module fap_window_mult (
     always_ff @(posedge clk) begin
         centred_1 <= {~in_pixel[11], in_pixel[10:0]};
         centred_2 <= centred_1;
-        product_low <= centred_2 * $signed({1'b0, coefficient[7:0]});
-        product_high <= centred_2 * $signed({1'b0, coefficient[15:8]});
+        centred_3 <= centred_2;
+        coefficient_q <= coefficient;
+        product_low <= centred_3 * $signed({1'b0, coefficient_q[7:0]});
+        product_high <= centred_3 * $signed({1'b0, coefficient_q[15:8]});
     end
 
     assign product = 28'(product_low) + (28'(product_high) <<< 8);
