@@ -145,7 +145,8 @@ At two lanes, the next line's pix_sol must come either at most 32 cycles after
 the previous pix_eol beat, or at least 600 cycles after it. A lane that has
 had no sample for 40 cycles after a line's last beat runs flush frames for 512
 cycles, and a line that starts between those bounds can overflow the lane
-FIFOs.
+FIFOs. Such a line is still taken and processed exactly as long as no lane
+FIFO fills, and is cut as an input overflow where one does.
 
 Errors on the pixel port
 ~~~~~~~~~~~~~~~~~~~~~~~~

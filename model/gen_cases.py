@@ -17,6 +17,7 @@ EARLY_EOL = 1
 NO_EOL = 2
 SOL_INSIDE = 3
 OVER_RATE = 4
+SLOW_START = 5
 
 CORE_RESET_BEFORE = 0x01
 AXI_RESET_BEFORE = 0x02
@@ -129,13 +130,16 @@ def stall_eol(rng):
 
 
 def framing(rng):
-    pixels = moving_fringes(rng, 5)
+    # The carrier drifts faster than a slow tracker follows, so c lags the peaks, and a padded window or the
+    # last window of a line without pix_eol would move it if its peak were taken as valid.
+    lagging = model.LineSettings(band_lo=8, band_hi=120, threshold=64, track_shift=3, ref_bin=64, carrier_init=60)
+    pixels = moving_fringes(rng, 5, carrier=ramp(58.0, 70.0))
     return [
-        Line(pixels[0], DEFAULT),
-        Line(pixels[1], DEFAULT, kind=EARLY_EOL, at=3000, gap=2 * (4095 - 3000) + CUT_GAP),
-        Line(pixels[2], DEFAULT, kind=SOL_INSIDE, at=1500, gap=CUT_GAP),
-        Line(pixels[3], DEFAULT, kind=NO_EOL, extra=20, gap=CUT_GAP),
-        Line(pixels[4], DEFAULT),
+        Line(pixels[0], lagging),
+        Line(pixels[1], lagging, kind=EARLY_EOL, at=3000, gap=2 * (4095 - 3000) + CUT_GAP),
+        Line(pixels[2], lagging, kind=SOL_INSIDE, at=1500, gap=CUT_GAP),
+        Line(pixels[3], lagging, kind=NO_EOL, extra=20, gap=CUT_GAP),
+        Line(pixels[4], lagging),
     ]
 
 
@@ -207,12 +211,16 @@ def axi_collide(rng):
 
 
 def gap_lines(rng):
-    pixels = moving_fringes(rng, 4)
+    # Lines 2 and 3 start inside the lanes' flush, one for each lane's window 0. Their first six beats are
+    # 91 cycles apart, so the lane FIFOs hold at most 12 pixels until the flush ends and never fill.
+    pixels = moving_fringes(rng, 6)
     return [
         Line(pixels[0], DEFAULT, gap=31),
-        Line(pixels[1], DEFAULT, gap=599),
-        Line(pixels[2], DEFAULT, gap=5000),
-        Line(pixels[3], DEFAULT),
+        Line(pixels[1], DEFAULT, gap=100),
+        Line(pixels[2], DEFAULT, kind=SLOW_START, at=6, extra=90, gap=100),
+        Line(pixels[3], DEFAULT, kind=SLOW_START, at=6, extra=90, gap=599),
+        Line(pixels[4], DEFAULT, gap=5000),
+        Line(pixels[5], DEFAULT),
     ]
 
 
@@ -408,7 +416,8 @@ Line descriptor
    * - 63:60
      - kind: 0 normal, 1 pix_eol early on beat ``at`` (taken), 2 no pix_eol on beat 4,095 and ``extra`` beats
        without pix_sol or pix_eol after it, 3 pix_sol inside the line on beat ``at`` (not taken, the rest of the
-       line follows and is ignored), 4 a beat every cycle on beats ``at`` to ``at + extra - 1``
+       line follows and is ignored), 4 a beat every cycle on beats ``at`` to ``at + extra - 1``, 5 a complete line
+       whose beats 0 to ``at - 1`` are each followed by ``extra`` idle cycles
    * - 59:48
      - at (beat index)
    * - 47:32
@@ -472,7 +481,9 @@ Scenarios
    * - stall_eol
      - three back-to-back lines
    * - framing
-     - a normal line, an early pix_eol, a pix_sol inside a line, a line without pix_eol, a normal line
+     - a normal line, an early pix_eol, a pix_sol inside a line, a line without pix_eol, a normal line. The
+       carrier drifts from bin 58 to 70 under track_shift 3, so the centre lags the peaks and any peak taken from
+       a padded window, or from the last window of the line without pix_eol, would show in CENTRE.
    * - overrate
      - a steady carrier at bin 64, the middle line sent at one beat a cycle for 200 beats
    * - reset_core
@@ -489,7 +500,10 @@ Scenarios
    * - axi_collide
      - two back-to-back lines
    * - gap_lines
-     - gaps of 31, 599 and 5,000 idle cycles, the two bounds of the pixel port's gap rule
+     - gaps of 31, 599 and 5,000 idle cycles, the two bounds of the pixel port's gap rule, and two lines that start
+       101 cycles after the line before, while the lanes flush. Their first six beats come 91 cycles apart, so
+       that the lane FIFOs hold at most 12 pixels during the flush. One of these lines has its window 0 in each
+       lane.
 """
 
 

@@ -41,6 +41,7 @@ module fap_tb;
   localparam int K_NO_EOL = 2;
   localparam int K_INNER_SOL = 3;
   localparam int K_OVER_RATE = 4;
+  localparam int K_SLOW_START = 5;
 
   // ports
   logic clk = 1'b0;
@@ -145,6 +146,7 @@ module fap_tb;
   int gap_longest;
   bit collide;
   bit clean_run;
+  int lanes_built = 2;
 
   // line descriptor fields
   function automatic int kind_of(int n);
@@ -173,6 +175,11 @@ module fap_tb;
   endfunction
   function automatic bit axi_reset_inside(int n);
     return line_mem[n][12];
+  endfunction
+
+  // a line that the pixel port cuts short
+  function automatic bit cut_line(int n);
+    return kind_of(n) != K_NORMAL && kind_of(n) != K_SLOW_START;
   endfunction
 
   // settings of a line as register values
@@ -779,6 +786,8 @@ module fap_tb;
         spacing = 1;
         if (kind == K_OVER_RATE && beat >= at && beat < at + extra - 1)
           spacing = 0;
+        if (kind == K_SLOW_START && beat < at)
+          spacing = extra;
         if (inline_gaps && $urandom_range(0, 63) == 0)
           spacing += $urandom_range(1, gap_longest);
         pixel_idle(spacing);
@@ -1158,7 +1167,7 @@ module fap_tb;
       if (ref_mem[i][19:16] != 0 || gain_mem[i][19:16] != 0 || (i < 256 && coef_mem[i][19:16] != 0))
         abort($sformatf("%s: coefficient, reference or gain entry %0d missing", path, i));
     for (int n = 0; n < lines; n++)
-      if (kind_of(n) > K_OVER_RATE || line_mem[n][7:0] != 0 || line_mem[n][15:13] != 0)
+      if (kind_of(n) > K_SLOW_START || line_mem[n][7:0] != 0 || line_mem[n][15:13] != 0)
         abort($sformatf("%sline.hex: descriptor %0d (%h) not understood", path, n, line_mem[n]));
   endtask
 
@@ -1223,7 +1232,7 @@ module fap_tb;
       compare_words[n] = WORDS;
       if (kind_of(n) == K_OVER_RATE)
         compare_words[n] = at_of(n) < 128 ? 0 : 32 * ((at_of(n) - 128) / 64) + 48;
-      if (kind_of(n) != K_NORMAL)
+      if (cut_line(n))
         clean_run = 0;
     end
   endtask
@@ -1246,6 +1255,7 @@ module fap_tb;
       axi_read(A_ID, id);
       if (id[7:0] < 1 || id[7:0] > 3)
         fail($sformatf("ID gives %0d lanes", id[7:0]));
+      lanes_built = int'(id[7:0]);
     end
 
     // unlisted bits, ignored strobes
@@ -1359,6 +1369,20 @@ module fap_tb;
     axi_check(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after write 1 to clear");
   endtask
 
+  // Before a line with a pixel port error, the bits so far are checked and cleared. The clear is the
+  // last access before the line, so the line's own event must set its bit again.
+  task automatic sticky_check_and_clear(int n);
+    logic [31:0] status;
+    axi_read(A_IRQ_STATUS, status);
+    if (status !== {29'd0, sticky_expected})
+      fail($sformatf("IRQ_STATUS %h before line %0d, expected %h", status, n, sticky_expected));
+    if (irq !== |(sticky_expected & irq_enable))
+      fail($sformatf("irq %b before line %0d with IRQ_STATUS %h and IRQ_ENABLE %h", irq, n, sticky_expected,
+                     irq_enable));
+    axi_write(A_IRQ_STATUS, 32'h7);
+    sticky_expected = '0;
+  endtask
+
   // MAIN
   int watchdog_cycles = 0;
 
@@ -1423,6 +1447,8 @@ module fap_tb;
           abort($sformatf("bench: settings of line %0d not written before it", n));
         write_settings(n);
       end
+      if (n > 0 && cut_line(n) && wait_after >= 400)
+        sticky_check_and_clear(n);
       if (cycle - line_end < longint'(wait_after))
         clocks(int'(longint'(wait_after) - (cycle - line_end)));
       if (n > 0 && core_reset_before(n))
@@ -1443,7 +1469,7 @@ module fap_tb;
 
       // Back-to-back lines keep their gap exactly. After a cut or lost line, before a reset and
       // in a long gap, the results are awaited and the tracker's centre compared.
-      special = kind != K_NORMAL || core_reset_inside(n) || axi_reset_inside(n) ||
+      special = cut_line(n) || core_reset_inside(n) || axi_reset_inside(n) ||
                 (n + 1 < lines && (core_reset_before(n + 1) || axi_reset_before(n + 1)));
       wait_after = gap_of(n) < 1 ? 1 : gap_of(n);
       if (special && wait_after < 400)
@@ -1452,7 +1478,7 @@ module fap_tb;
         pixel_idle(1);
         await_line(n);
       end else begin
-        if (n + 1 < lines && wait_after > 32 && wait_after < 600)
+        if (n + 1 < lines && wait_after > 31 && wait_after < 599)
           $display("NOTE line %0d: gap of %0d cycles inside the range the pixel port rules out", n, wait_after);
         pixel_idle(wait_after);
         wait_after = 0;
@@ -1485,6 +1511,11 @@ module fap_tb;
         $display("NOTE line %0d: pix_sol at edge %0d, res_eol at edge %0d, worst latency %0d", n,
                  beat_edge[n * BEATS], eol_edge[n], line_latency_worst[n]);
     end
+
+    // latency limit at the sustained rate, 900 cycles or 1,800 at one lane, from a pixel entering to its word shown
+    if (measure && !inline_gaps && latency_worst > ((lanes_built == 1) ? 1800 : 900))
+      fail($sformatf("latency %0d cycles at line %0d column %0d, over the limit for %0d lanes", latency_worst,
+                     latency_line, latency_column, lanes_built));
     $display("NOTE %0d words taken, %0d dropped, %0d errors", words_total, drops_total, errors);
     if (errors == 0)
       $display("BENCH PASS");
