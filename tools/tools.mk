@@ -1,0 +1,15 @@
+# Commands of each step. The rest of the build names only these variables.
+
+THREADS ?= 8
+
+# synthesis: SYNTHESIZE TOP OUT_DIR SDC SOURCES...
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# layout stages: ROUTER SCRIPT
+ROUTER = laypnr -exit -no_splash -threads $(THREADS)
+
+# equivalence: reference from the RTL, then the job
+REFERENCE = gatesyn ref --threads $(THREADS)
+EQUIVALENCE = eqcheck --config
+
+TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
