@@ -1,0 +1,190 @@
+source flow/config.tcl
+source flow/libraries.tcl
+source flow/corners.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+read_db $build/4_place.odb
+read_corners
+read_sdc constraints/fap_func.sdc
+set_wire_values
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The macros leave the tree while it is built and are hung on an earlier point of it afterwards, so that their clock
+# leads the registers' by macro_clock_lead. Every macro clock pin is on the ungated clk net.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK}} continue
+        if {[[$iterm getNet] getName] ne "clk"} { error "[$inst getName] clock pin is not on clk" }
+        lappend macro_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+
+# CLOCK TREE
+# Clusters of eight keep the kit's fanout limit at the leaves; the tree's own levels follow set_max_fanout.
+# CTS_ARGS carries the router's own bounds on skew from the tools' make include.
+set cts_cluster_size 8
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set extra_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -root_buf sg13g2_buf_16 -buf_list $tree_buffers \
+    {*}$extra_args
+estimate_parasitics -placement
+
+# PORT BUDGETS AGAINST THE TREE
+set ::clock_tree_built 1
+read_sdc constraints/fap_func.sdc
+set_propagated_clock [all_clocks]
+
+# EARLY MACRO CLOCK
+# Every macro gets a buffer of its own beside its clock pins, fed from the ungated tree net that brings the pins
+# about macro_clock_lead ahead of the mean register arrival at the slow corner. The first choice guesses the buffer
+# and wire delay, and a second pass corrects each macro by what the first one measured. A tree net is ungated when
+# the way back to the clk port passes no clock gate; nets at the fanout limit are passed over.
+proc slow_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clk arrival at [get_full_name $pin]" }
+    expr {($early + $late) / 2}
+}
+proc ungated {inst} {
+    while {1} {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+        if {[$net getName] eq "clk"} { return 1 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+    }
+}
+proc pick_tree_net {candidates x y target} {
+    set best {}
+    set best_cost 1e9
+    foreach candidate $candidates {
+        lassign $candidate net arrival net_x net_y
+        if {[llength [$net getITerms]] > $::cts_cluster_size} continue
+        set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+        set expected [expr {$arrival + $::macro_buffer_delay + $::macro_wire_delay_per_um * $distance}]
+        set cost [expr {abs($expected - $target) + 0.0002 * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $net $expected]
+        }
+    }
+    if {$best eq {}} { error "no tree net left for a macro clock" }
+    return $best
+}
+
+set macro_clock_lead 0.4
+set macro_buffer_delay 0.15
+set macro_wire_delay_per_um 0.0002
+set macro_clock_buffer sg13g2_buf_8
+set register_mean [mean_clock_arrival clk slow]
+set target [expr {$register_mean - $macro_clock_lead}]
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![ungated $inst]} continue
+    set output [$inst findITerm X]
+    lassign [$output getAvgXY] found x y
+    lappend candidates [list [$output getNet] [slow_arrival [get_pins [$inst getName]/X]] $x $y]
+}
+
+set by_macro {}
+foreach iterm $macro_clock_pins { dict lappend by_macro [[$iterm getInst] getName] $iterm }
+set macro_buffers {}
+set index 0
+dict for {name iterms} $by_macro {
+    set box [[$block findInst $name] getBBox]
+    set pin_box [[lindex $iterms 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set outside [ord::microns_to_dbu [expr {$macro_halo + 5.0}]]
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+        set y [expr {[$box yMin] - $outside}]
+    } else {
+        set y [expr {[$box yMax] + $outside}]
+    }
+    lassign [pick_tree_net $candidates $x $y $target] net expected
+    foreach iterm $iterms { $iterm connect $net }
+    set pins [lmap iterm $iterms { get_pins [$iterm getName] }]
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name macro_clock_$index -net_name macro_clock_$index]
+    dict set macro_buffers $name [list [$block findInst [get_full_name $buffer]] $expected $x $y]
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+dict for {name entry} $macro_buffers {
+    lassign $entry buffer expected x y
+    set pin [get_pins [[lindex [dict get $by_macro $name] 0] getName]]
+    set error [expr {[slow_arrival $pin] - $expected}]
+    if {abs($register_mean - [slow_arrival $pin] - $macro_clock_lead) < 0.04} continue
+    lassign [pick_tree_net $candidates $x $y [expr {$target - $error}]] net expected
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+}
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup first, then hold at both corners with a small margin; the hold buffers' area is reported against the cells'.
+proc cell_area {} {
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} { set total [expr {$total + [$master getWidth] * [$master getHeight]}] }
+    }
+    expr {$total / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}
+}
+set setup_margin 0.05
+set hold_margin 0.08
+repair_timing -setup -setup_margin $setup_margin
+set area_before_hold [cell_area]
+repair_timing -hold -hold_margin $hold_margin
+set hold_area [expr {[cell_area] - $area_before_hold}]
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_cts -out_file $reports/5_cts_tree.txt
+foreach corner {slow fast} {
+    report_clock_latency -scenes $corner > $reports/5_cts_latency_$corner.txt
+    report_clock_skew -scenes $corner >> $reports/5_cts_latency_$corner.txt
+}
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -digits 3 \
+    > $reports/5_cts_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/5_cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.txt
+
+set register_mean [mean_clock_arrival clk slow]
+set lead_report [open $reports/5_cts_macro_clock.txt w]
+puts $lead_report [format "register mean arrival at slow %.3f ns" $register_mean]
+dict for {name iterms} $by_macro {
+    foreach iterm $iterms {
+        set pin [get_pins [$iterm getName]]
+        set lead [expr {$register_mean - [slow_arrival $pin]}]
+        set note [expr {$lead < 0.3 || $lead > 0.5 ? "outside 0.3 to 0.5 ns" : ""}]
+        puts $lead_report [format "%-75s lead %.3f ns %s" [get_full_name $pin] $lead $note]
+    }
+}
+close $lead_report
+
+set summary [open $reports/5_cts_summary.txt w]
+set area [cell_area]
+puts $summary "wns [format %.3f [worst_slack -max]]"
+puts $summary "tns [format %.3f [total_negative_slack -max]]"
+puts $summary "hold [format %.3f [worst_slack -min]]"
+puts $summary "cell_area [format %.0f $area]"
+puts $summary "hold_area [format %.0f $hold_area] ([format %.2f [expr {100.0 * $hold_area / $area}]]%)"
+close $summary
+
+write_db $build/5_cts.odb

@@ -1,0 +1,6 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+001-trial-synthesis,placement,-0.110,-0.495,-0.672,,,2676726
+002-outline,placement,0.043,0.000,-0.668,,,2680551
+003-rtl-update,placement,-0.032,-0.032,-0.673,,,2679375
+004-repair-dont-use,placement,-0.325,-1.364,-0.669,,,2679179
+005-rtl-update,placement,0.035,0.000,-0.674,,,2681201
