@@ -121,9 +121,18 @@ module fap_reorder (
   logic        read_end;
   logic        load;
 
+  logic [5:0]  read_slot;
+
   always_ff @(posedge clk) begin
-    if (write) buffer[write_side][write_index] <= write_phase;
+    for (int side = 0; side < 2; side++) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (write && write_side == 1'(side) && write_index == 6'(slot)) buffer[side][slot] <= write_phase;
+      end
+    end
   end
+
+  // The index never passes DEPTH - 1, and the clamp says so to synthesis instead of leaving it an unknown read.
+  assign read_slot = (read_index < 6'(DEPTH)) ? read_index : 6'(DEPTH - 1);
 
   assign read_window = buffer_window[read_side];
   assign read_end    = read_index == ((read_window == 6'd0 || read_window == 6'd62) ? 6'(DEPTH - 1) : 6'd31);
@@ -181,7 +190,7 @@ module fap_reorder (
   end
 
   always_ff @(posedge clk) begin
-    if (load) col_phase <= buffer[read_side][read_index];
+    if (load) col_phase <= buffer[read_side][read_slot];
   end
 
   assign idle = full == 2'b00 && !col_valid && !stitch_keep && !stitch_last && !write && !write_last;
