@@ -50,7 +50,8 @@ module fap_res_port (
       res_data <= '0;
     end else if (res_ready) begin
       res_valid <= skid_full || in_valid;
-      {res_eol, res_data} <= skid_full ? skid : {in_eol, in_data};
+      // The FIFO's word is unknown while it is empty, so its line-end mark counts only with a word.
+      {res_eol, res_data} <= skid_full ? skid : {in_eol && in_valid, in_data};
     end
   end
 

@@ -1,0 +1,78 @@
+include tools/checks.mk
+
+BUILD ?= build/flow
+CHECKS := build/checks
+
+# The checks import the floorplan check's readers, and leave no compiled copies in the tree.
+export PYTHONDONTWRITEBYTECODE := 1
+
+# Inputs of the checks, by default the flow's own files of each stage
+SCAN_NETLIST ?= $(BUILD)/4_place.v
+PLACED_DEF ?= $(BUILD)/4_place.def
+CLOCK_DB ?= $(BUILD)/5_cts.odb
+CLOCK_SPEF ?=
+ROUTED_DB ?= $(BUILD)/7_final.odb
+ROUTED_SPEF ?= $(BUILD)/7_final.spef
+HOLD_DEF ?= $(BUILD)/7_final.def
+HOLD_BEFORE ?=
+
+.PHONY: checks checks-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density \
+        check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
+
+checks: check-scan check-reset check-clock check-hold-area check-eco-forecast check-density
+checks-bad: check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
+
+check-clock check-eco-forecast check-clock-bad: THREADS = 4
+
+# SCAN FLUSH
+check-scan:
+	THREADS=4 checks/scan_flush.sh $(SCAN_NETLIST) $(CHECKS)/scan
+
+check-scan-bad:
+	checks/expect_failure.sh tests/cases/scan_flush_bad/expected.txt -- \
+	    checks/scan_flush.sh tests/cases/scan_flush_bad/netlist.v $(CHECKS)/scan_bad
+	checks/expect_failure.sh tests/cases/scan_flush_bad/expected_broken.txt -- \
+	    python3 checks/scan_chains.py tests/cases/scan_flush_bad/broken.v
+
+# FOUR-STATE RESET
+check-reset:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" checks/reset_check.sh $(CHECKS)/reset
+
+check-reset-bad:
+	checks/expect_failure.sh tests/cases/reset_check_bad/expected.txt -- \
+	    env FOUR_STATE_SIM="$(FOUR_STATE_SIM)" checks/reset_check.sh $(CHECKS)/reset_bad tests/cases/reset_check_bad/edit.sed
+
+# CLOCK TREE
+check-clock:
+	ROUTER="$(ROUTER)" CHECK_SPEF=$(CLOCK_SPEF) checks/corners.sh "clock report" checks/clock_report.tcl $(CLOCK_DB) $(CHECKS)/clock
+
+check-clock-bad:
+	checks/expect_failure.sh tests/cases/clock_report_bad/expected.txt -- \
+	    env ROUTER="$(ROUTER)" CHECK_SDC=tests/cases/clock_report_bad/clock.sdc \
+	    checks/corners.sh "clock report" checks/clock_report.tcl tests/cases/clock_report_bad/placed.def $(CHECKS)/clock_bad
+
+# HOLD BUFFERS
+check-hold-area:
+	python3 checks/hold_area.py --def $(HOLD_DEF) $(if $(HOLD_BEFORE),--before $(HOLD_BEFORE))
+
+check-hold-area-bad:
+	checks/expect_failure.sh tests/cases/hold_area_bad/expected.txt -- \
+	    python3 checks/hold_area.py --def tests/cases/hold_area_bad/placed.def
+
+# ECO FORECAST
+check-eco-forecast:
+	ROUTER="$(ROUTER)" CHECK_SPEF=$(ROUTED_SPEF) checks/corners.sh "eco forecast run" checks/eco_forecast.tcl \
+	    $(ROUTED_DB) $(CHECKS)/eco
+	python3 checks/eco_forecast.py $(CHECKS)/eco/slow.txt $(CHECKS)/eco/fast.txt
+
+check-eco-forecast-bad:
+	checks/expect_failure.sh tests/cases/eco_forecast_bad/expected.txt -- \
+	    python3 checks/eco_forecast.py tests/cases/eco_forecast_bad/slow.txt tests/cases/eco_forecast_bad/fast.txt
+
+# DENSITY BY REGION
+check-density:
+	python3 checks/region_density.py --def $(PLACED_DEF)
+
+check-density-bad:
+	checks/expect_failure.sh tests/cases/region_density_bad/expected.txt -- \
+	    python3 checks/region_density.py --def tests/cases/region_density_bad/placed.def
