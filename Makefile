@@ -20,7 +20,7 @@ FLOW_COMMON := flow/config.tcl flow/libraries.tcl
 comma := ,
 space := $(subst x,,x x)
 
-.PHONY: all synth floorplan scan pdn place flow check-floorplan early equiv ci versions FORCE
+.PHONY: all synth floorplan scan pdn place flow check-floorplan early equiv ci versions views signoff FORCE
 
 all: flow
 
@@ -62,7 +62,35 @@ $(BUILD)/4_place.odb: $(BUILD)/place.inputs
 	$(ROUTER) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log > /dev/null
 place: $(BUILD)/4_place.odb
 
-flow: place
+include flow/stages.mk
+
+# SIGN-OFF FEED POINTS
+# Generated from the final DEF and committed, since the sign-off configuration includes it.
+signoff/fap_power.toml: $(BUILD)/7_final.def flow/power_sources.py
+	python3 flow/power_sources.py --def $< --out $@
+
+# HAND-OFF VIEWS
+# The timing views come from the functional SDC without its driving cells, which write_timing_model would count
+# into every arc.
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+views: $(BUILD)/7_final.gds $(BUILD)/7_final.odb
+	mkdir -p $(BUILD)/views
+	grep -v set_driving_cell constraints/fap_func.sdc > $(BUILD)/views/fap_func_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(ROUTER) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(BUILD)/7_final.gds $(BUILD)/views/fap_top.gds
+	cp $(BUILD)/7_final.v $(BUILD)/views/fap_top.v
+	cp $(BUILD)/7_final.spef $(BUILD)/views/fap_top.spef
+	cp constraints/fap_func.sdc constraints/fap_shift.sdc $(BUILD)/views/
+
+# SIGN-OFF
+# Every stage from a clean checkout, then the whole sign-off and the project's own checks.
+signoff: flow
+	signoff run signoff/fap.toml
+	$(MAKE) checks SCAN_NETLIST=$(BUILD)/7_final.v CLOCK_DB=$(BUILD)/7_final.odb CLOCK_SPEF=$(BUILD)/7_final.spef
+
+flow: gds
 
 # CHECKS
 check-floorplan: $(BUILD)/4_place.odb
@@ -73,19 +101,26 @@ early: $(BUILD)/4_place.odb
 
 # EQUIVALENCE
 # The checker refuses inputs in its own folder and paths through a link, so it runs in the real build folder
-# with its inputs one level down.
-EQUIV_DIR = $(realpath build)/flow-equiv
+# with its inputs one level down. EQUIV_OF=synth proves the synthesized netlist instead of the placed one.
+EQUIV_OF ?= place
+EQUIV_NETLIST_place := $(BUILD)/4_place.v
+EQUIV_NETLIST_synth := $(BUILD)/synth/synth.v
+EQUIV_SOURCE_place := $(BUILD)/4_place.odb
+EQUIV_SOURCE_synth := $(BUILD)/synth/synth.v
+EQUIV_NETLIST_final := $(BUILD)/7_final.v
+EQUIV_SOURCE_final := $(BUILD)/7_final.odb
+EQUIV_DIR = $(realpath build)/flow-equiv-$(EQUIV_OF)
 MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
           RM_IHPSG13_1P_256x64_c2_bm_bist
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_slow_1p08V_125C.lib) \
                          $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib)
 SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(call macro_view,$(macro)))
-equiv: $(BUILD)/4_place.odb
+equiv: $(EQUIV_SOURCE_$(EQUIV_OF))
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/job
 	$(REFERENCE) --top $(TOP) $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) \
 	    --remove-port scan_out -o $(EQUIV_DIR)/job/reference.v $(RTL)
-	python3 flow/strip_ports.py $(BUILD)/4_place.v $(EQUIV_DIR)/job/netlist.v scan_out
+	python3 flow/strip_ports.py $(EQUIV_NETLIST_$(EQUIV_OF)) $(EQUIV_DIR)/job/netlist.v scan_out
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/job/stages
 	sed -e 's|@WORK@|job|g' \
 	    -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBERTY),'$(lib)')))|" \

@@ -1,4 +1,4 @@
-include = "signoff/fap.limits.toml"
+include = ["signoff/fap.limits.toml", "signoff/fap_power.toml"]
 design = "design.json"
 
 [[macro]]
@@ -29,8 +29,8 @@ sdc = ["constraints/fap_shift.sdc"]
 
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/7_final.def"
+gds = "build/flow/7_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

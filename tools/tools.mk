@@ -13,3 +13,7 @@ REFERENCE = gatesyn ref --threads $(THREADS)
 EQUIVALENCE = eqcheck --config
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
+
+# clock tree: options of the router's own tree builder, passed to flow/cts.tcl. The skew bound keeps the builder
+# from spending skew on data paths (runs/006-clock-tree.rst).
+export CTS_ARGS := -max_skew 0.15

@@ -1,0 +1,20 @@
+source flow/config.tcl
+source flow/libraries.tcl
+set build $::env(FLOW_BUILD)
+set views $build/views
+set corner $::env(VIEW_CORNER)
+file mkdir $views
+
+# One corner in each session: with several loaded, the fast view takes the slow clock-to-output.
+read_db $build/7_final.odb
+set macro_corner [expr {$corner eq $fast_corner ? $fast_macro_corner : $corner}]
+read_libraries $corner $macro_corner
+set ::clock_tree_built 1
+read_sdc $views/fap_func_views.sdc
+set_propagated_clock [all_clocks]
+read_spef $build/7_final.spef
+
+write_timing_model -library_name fap_top_$corner $views/fap_top_$corner.lib
+if {$corner eq $slow_corner} {
+    write_abstract_lef -bloat_occupied_layers $views/fap_top.lef
+}
