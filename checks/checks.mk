@@ -16,11 +16,11 @@ ROUTED_SPEF ?= $(BUILD)/7_final.spef
 HOLD_DEF ?= $(BUILD)/7_final.def
 HOLD_BEFORE ?=
 
-.PHONY: checks checks-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density \
+.PHONY: checks checks-bad check-flow check-flow-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density \
         check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
 
-checks: check-scan check-reset check-clock check-hold-area check-eco-forecast check-density
-checks-bad: check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
+checks: check-flow check-scan check-reset check-clock check-hold-area check-eco-forecast check-density
+checks-bad: check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
 
 check-clock check-eco-forecast check-clock-bad: THREADS = 4
 
@@ -76,3 +76,11 @@ check-density:
 check-density-bad:
 	checks/expect_failure.sh tests/cases/region_density_bad/expected.txt -- \
 	    python3 checks/region_density.py --def tests/cases/region_density_bad/placed.def
+
+# ROUTED LAYOUT AGAINST THE CLOSURE TARGETS
+check-flow:
+	python3 checks/flow_result.py --reports $(BUILD)/reports
+
+check-flow-bad:
+	checks/expect_failure.sh tests/cases/flow_result_bad/expected.txt -- \
+	    python3 checks/flow_result.py --reports tests/cases/flow_result_bad --pending tests/cases/flow_result_bad/pending
