@@ -12,6 +12,12 @@ set_wire_values
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 set block [ord::get_db_block]
 
+# PORT BUFFERS
+# Every port that switches gets a buffer beside its pin; the clock input is left to the tree, and scan_en, held by
+# case analysis, already drives its own buffer tree.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # MACRO CLOCK PINS
 # The macros leave the tree while it is built and are hung on an earlier point of it afterwards, so that their clock
 # leads the registers' by macro_clock_lead. Every macro clock pin is on the ungated clk net.
@@ -28,12 +34,12 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREE
 # Clusters of eight keep the kit's fanout limit at the leaves; the tree's own levels follow set_max_fanout.
-# CTS_ARGS carries the router's own bounds on skew from the tools' make include.
+# CTS_ARGS comes from the tools' make include and must be set, even if empty: without its bound on skew the
+# router's tree builder spent 950 ps of skew on data paths.
 set cts_cluster_size 8
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set extra_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -root_buf sg13g2_buf_16 -buf_list $tree_buffers \
-    {*}$extra_args
+    {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
 
 # PORT BUDGETS AGAINST THE TREE
@@ -44,7 +50,7 @@ set_propagated_clock [all_clocks]
 # EARLY MACRO CLOCK
 # Every macro gets a buffer of its own beside its clock pins, fed from the ungated tree net that brings the pins
 # about macro_clock_lead ahead of the mean register arrival at the slow corner. The first choice guesses the buffer
-# and wire delay, and a second pass corrects each macro by what the first one measured. A tree net is ungated when
+# and wire delay, and later passes correct each macro by what the last one measured. A tree net is ungated when
 # the way back to the clk port passes no clock gate; nets at the fanout limit are passed over.
 proc slow_arrival {pin} {
     with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
@@ -61,37 +67,73 @@ proc ungated {inst} {
         set inst [$driver getInst]
     }
 }
-proc pick_tree_net {candidates x y target} {
-    set best {}
-    set best_cost 1e9
+# The tree nets in order of how near they bring a pin at (x, y) to the target arrival, nearer nets first on a tie
+proc rank_tree_nets {candidates x y target} {
+    set ranked {}
     foreach candidate $candidates {
         lassign $candidate net arrival net_x net_y
         if {[llength [$net getITerms]] > $::cts_cluster_size} continue
         set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
         set expected [expr {$arrival + $::macro_buffer_delay + $::macro_wire_delay_per_um * $distance}]
-        set cost [expr {abs($expected - $target) + 0.0002 * $distance}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $net $expected]
-        }
+        lappend ranked [list [expr {abs($expected - $target) + 0.0002 * $distance}] $net $expected]
     }
-    if {$best eq {}} { error "no tree net left for a macro clock" }
-    return $best
+    if {![llength $ranked]} { error "no tree net left for a macro clock" }
+    lmap entry [lsort -real -index 0 $ranked] { lrange $entry 1 2 }
+}
+
+proc tree_nets {} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || ![ungated $inst]} continue
+        set output [$inst findITerm X]
+        lassign [$output getAvgXY] found x y
+        lappend candidates [list [$output getNet] [slow_arrival [get_pins [$inst getName]/X]] $x $y]
+    }
+    return $candidates
+}
+
+# A macro whose lead is off by more than macro_clock_tolerance tries the few tree nets that the error of the last
+# choice points to, as measured, and keeps the best. Its buffer is dont_touch in between.
+proc correct_macro_clocks {} {
+    set mean [mean_clock_arrival clk slow]
+    set candidates [tree_nets]
+    dict for {name entry} $::macro_buffers {
+        lassign $entry buffer expected x y
+        set pin [get_pins [[lindex [dict get $::by_macro $name] 0] getName]]
+        set arrival [slow_arrival $pin]
+        set best_error [expr {abs($mean - $arrival - $::macro_clock_lead)}]
+        if {$best_error < $::macro_clock_tolerance} continue
+        set best [list [[$buffer findITerm A] getNet] $expected]
+        set target [expr {$mean - $::macro_clock_lead - ($arrival - $expected)}]
+        set cell [get_cells [$buffer getName]]
+        unset_dont_touch $cell
+        set input [$buffer findITerm A]
+        foreach choice [lrange [rank_tree_nets $candidates $x $y $target] 0 3] {
+            $input disconnect
+            $input connect [lindex $choice 0]
+            estimate_parasitics -placement
+            set error [expr {abs($mean - [slow_arrival $pin] - $::macro_clock_lead)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best $choice
+            }
+        }
+        $input disconnect
+        $input connect [lindex $best 0]
+        set_dont_touch $cell
+        dict set ::macro_buffers $name [list $buffer [lindex $best 1] $x $y]
+        puts [format "macro clock: %s on %s, off the lead by %.3f ns" $name [[lindex $best 0] getName] $best_error]
+    }
+    estimate_parasitics -placement
 }
 
 set macro_clock_lead 0.4
+set macro_clock_tolerance 0.04
 set macro_buffer_delay 0.15
 set macro_wire_delay_per_um 0.0002
 set macro_clock_buffer sg13g2_buf_8
-set register_mean [mean_clock_arrival clk slow]
-set target [expr {$register_mean - $macro_clock_lead}]
-set candidates {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || ![ungated $inst]} continue
-    set output [$inst findITerm X]
-    lassign [$output getAvgXY] found x y
-    lappend candidates [list [$output getNet] [slow_arrival [get_pins [$inst getName]/X]] $x $y]
-}
+set target [expr {[mean_clock_arrival clk slow] - $macro_clock_lead}]
+set candidates [tree_nets]
 
 set by_macro {}
 foreach iterm $macro_clock_pins { dict lappend by_macro [[$iterm getInst] getName] $iterm }
@@ -108,7 +150,7 @@ dict for {name iterms} $by_macro {
     } else {
         set y [expr {[$box yMax] + $outside}]
     }
-    lassign [pick_tree_net $candidates $x $y $target] net expected
+    lassign [lindex [rank_tree_nets $candidates $x $y $target] 0] net expected
     foreach iterm $iterms { $iterm connect $net }
     set pins [lmap iterm $iterms { get_pins [$iterm getName] }]
     set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pins \
@@ -120,20 +162,13 @@ dict for {name iterms} $by_macro {
 detailed_placement
 estimate_parasitics -placement
 
-dict for {name entry} $macro_buffers {
-    lassign $entry buffer expected x y
-    set pin [get_pins [[lindex [dict get $by_macro $name] 0] getName]]
-    set error [expr {[slow_arrival $pin] - $expected}]
-    if {abs($register_mean - [slow_arrival $pin] - $macro_clock_lead) < 0.04} continue
-    lassign [pick_tree_net $candidates $x $y [expr {$target - $error}]] net expected
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $net
-}
-estimate_parasitics -placement
+# Repair may not resize or move these buffers, since that would undo the lead.
+set_dont_touch [get_cells macro_clock_*]
+correct_macro_clocks
 
 # TIMING REPAIR
 # Setup first, then hold at both corners with a small margin; the hold buffers' area is reported against the cells'.
+# Setup repair moves the register arrivals a little, so the macro clocks are corrected once more in between.
 proc cell_area {} {
     set total 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -145,6 +180,7 @@ proc cell_area {} {
 set setup_margin 0.05
 set hold_margin 0.08
 repair_timing -setup -setup_margin $setup_margin
+correct_macro_clocks
 set area_before_hold [cell_area]
 repair_timing -hold -hold_margin $hold_margin
 set hold_area [expr {[cell_area] - $area_before_hold}]

@@ -45,10 +45,41 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_final_electrical.txt
 
+# Hold repair names its cells hold<N>; fill cells are no part of the cell area.
+set cell_area 0
+set hold_area 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] in $fill_cells} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} { set hold_area [expr {$hold_area + $area}] }
+}
+
+# ECO PREVIEW
+# The second stepping tightens the transition limit to 0.8 ns and hold uncertainty by 20 ps; these are the nets and
+# endpoints it will have to mend.
+set_max_transition 0.8 [current_design]
+report_check_types -max_slew -violators > $reports/7_final_eco_slew.txt
+set_max_transition 1.2 [current_design]
+set eco_file [open $reports/7_final_eco_slew.txt]
+set eco_slew [regexp -all {VIOLATED} [read $eco_file]]
+close $eco_file
+set eco_hold [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.02]
+set eco_report [open $reports/7_final_eco_hold.txt w]
+foreach path_end $eco_hold {
+    puts $eco_report [format "%8.3f  %s" [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]]]
+}
+close $eco_report
+
 set summary [open $reports/7_final_summary.txt w]
 puts $summary "wns_slow [format %.3f [worst_slack -max -scene slow]]"
 puts $summary "tns_slow [format %.3f [total_negative_slack -max -scene slow]]"
 puts $summary "wns_fast [format %.3f [worst_slack -max -scene fast]]"
 puts $summary "hold_slow [format %.3f [worst_slack -min -scene slow]]"
 puts $summary "hold_fast [format %.3f [worst_slack -min -scene fast]]"
+puts $summary "cell_area [format %.0f $cell_area]"
+puts $summary "hold_area [format %.0f $hold_area] ([format %.2f [expr {100.0 * $hold_area / $cell_area}]]%)"
+puts $summary "eco_slew_pins $eco_slew"
+puts $summary "eco_hold_endpoints [llength $eco_hold]"
 close $summary

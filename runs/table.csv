@@ -4,3 +4,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 003-rtl-update,placement,-0.032,-0.032,-0.673,,,2679375
 004-repair-dont-use,placement,-0.325,-1.364,-0.669,,,2679179
 005-rtl-update,placement,0.035,0.000,-0.674,,,2681201
+006-clock-tree,cts,0.569,0.000,0.080,,,2832571
+007-first-route,route,0.337,0.000,0.014,0,0,
+008-electrical,route,0.287,0.000,0.019,0,0,2856825
+009-macro-hold,route,0.305,0.000,0.075,0,0,2860735
