@@ -8,3 +8,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 007-first-route,route,0.337,0.000,0.014,0,0,
 008-electrical,route,0.287,0.000,0.019,0,0,2856825
 009-macro-hold,route,0.305,0.000,0.075,0,0,2860735
+011-new-placement,route,0.286,0.000,0.072,0,0,2860842
