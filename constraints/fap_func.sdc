@@ -8,6 +8,8 @@ proc loads_past_buffers {nets} {
         set next {}
         foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
             set cell [get_cells -of_objects $pin]
+            # Antenna diodes load a net but end no path.
+            if {[get_property $cell ref_name] eq "sg13g2_antennanp"} continue
             if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
                 lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
             } else {

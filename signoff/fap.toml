@@ -19,6 +19,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = ["g_lane*u_fft*u_macro/A_DOUT*", "u_backend*u_macro/A_DOUT*"]
 reason = "read data of RM_IHPSG13_1P_64x64_c2_bm_bist and RM_IHPSG13_1P_256x64_c2_bm_bist, whose platform Liberty states a capacitance limit of 6.4e-14 pF in place of the kit's 0.064 pF"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the interface specification ignores the two low address bits, the protection and write-strobe signals, and data bits above 22, which no register holds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fap_func.sdc"]
