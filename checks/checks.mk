@@ -16,11 +16,11 @@ ROUTED_SPEF ?= $(BUILD)/7_final.spef
 HOLD_DEF ?= $(BUILD)/7_final.def
 HOLD_BEFORE ?=
 
-.PHONY: checks checks-bad check-flow check-flow-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density \
+.PHONY: checks checks-bad check-flow check-flow-bad check-assertions check-assertions-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density \
         check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
 
-checks: check-flow check-scan check-reset check-clock check-hold-area check-eco-forecast check-density
-checks-bad: check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
+checks: check-assertions check-flow check-scan check-reset check-clock check-hold-area check-eco-forecast check-density
+checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
 
 check-clock check-eco-forecast check-clock-bad: THREADS = 4
 
@@ -84,3 +84,12 @@ check-flow:
 check-flow-bad:
 	checks/expect_failure.sh tests/cases/flow_result_bad/expected.txt -- \
 	    python3 checks/flow_result.py --reports tests/cases/flow_result_bad --pending tests/cases/flow_result_bad/pending
+
+# BENCH WITH ASSERTIONS
+# The proof behind the two-cycle macro read paths: every bench run with the wrappers' spacing assertions on.
+check-assertions:
+	THREADS=4 checks/bench_assert.sh $(CHECKS)/bench_assert
+
+check-assertions-bad:
+	checks/expect_failure.sh tests/cases/bench_assert_bad/expected.txt -- \
+	    checks/bench_assert.sh $(CHECKS)/bench_assert_bad tests/cases/bench_assert_bad/edit.sed

@@ -100,7 +100,8 @@ foreach {master clock_pin data_pin} {
         set clock [get_pins -of_objects $macro -filter "lib_pin_name == $clock_pin"]
         set read_data [loads_past_buffers [get_nets -of_objects [get_pins -of_objects $macro -filter "lib_pin_name =~ $data_pin"]]]
         # The wrapper, built with TWO_CYCLE = 1 for these three macros, reads at most every second cycle and loads
-        # dout_q at the second edge after the read. Its assertion in g_two_cycle ("reads in consecutive cycles") holds it.
+        # dout_q at the second edge after the read. Its assertion in g_two_cycle ("reads in consecutive cycles") holds it,
+        # and checks/bench_assert.sh runs every bench run with it on.
         set_multicycle_path -setup 2 -from $clock -to $read_data
         set_multicycle_path -hold 1 -from $clock -to $read_data
     }
