@@ -5,7 +5,7 @@ set -uo pipefail
 [ $# -ge 1 ] && [ $# -le 2 ] || { echo "usage: $0 OUT_DIR [EDIT.sed]"; exit 2; }
 out=$1
 edit=${2:-}
-memories=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+source checks/rtl_sources.sh
 
 fail() {
     echo "bench with assertions: FAIL ($*)"
@@ -16,33 +16,15 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # SOURCES
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[ ${#sources[@]} -gt 0 ] || fail "design.json lists no RTL"
+rtl_sources "$out" "$edit"
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 [ ${#runs[@]} -gt 0 ] || fail "design.json lists no bench run"
-
-if [ -n "$edit" ]; then
-    mkdir -p "$out/rtl"
-    edited=()
-    changed=0
-    for source in "${sources[@]}"; do
-        copy=$out/rtl/$(basename "$source")
-        sed -f "$edit" "$source" > "$copy" || fail "cannot apply $edit"
-        cmp -s "$source" "$copy" || { echo "edited: $source"; changed=1; }
-        edited+=("$copy")
-    done
-    [ "$changed" -eq 1 ] || fail "$edit changes nothing in the RTL"
-    sources=("${edited[@]}")
-fi
 
 # BUILD
 # The sign-off bench is built without assertions; this build keeps them, so that the wrappers' read-spacing
 # checks behind the two-cycle macro paths and the tracker's 16-cycle bound run on every bench run.
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j "${THREADS:-4}" \
-    -DFUNCTIONAL --top fap_tb -Mdir "$out/obj" tb/fap_tb.sv "${sources[@]}" tb/sg13g2_slgcp_1.sv \
-    "$memories/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$memories/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
-    "$memories/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$memories/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-    "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$memories/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    -DFUNCTIONAL --top fap_tb -Mdir "$out/obj" tb/fap_tb.sv "${sources[@]}" tb/sg13g2_slgcp_1.sv "${macro_models[@]}" \
     > "$out/build.log" 2>&1 || fail "the build failed, see $out/build.log"
 
 # RUNS
