@@ -164,6 +164,14 @@ def check(design, masters, settings):
         for b in names[i + 1:]:
             if overlaps(macros[a][1], macros[b][1]):
                 faults.append(f"macros {a} and {b} overlap")
+                continue
+            # The kit's memories may not abut: their edge shapes break Metal2 and n-well spacing across the seam.
+            box_a, box_b = macros[a][1], macros[b][1]
+            dx = max(box_a[0], box_b[0]) - min(box_a[2], box_b[2])
+            dy = max(box_a[1], box_b[1]) - min(box_a[3], box_b[3])
+            gap = max(dx, dy)
+            if gap < float(settings["macro_pair_gap"]) - 1e-3:
+                faults.append(f"macros {a} and {b} stand {gap:.2f} um apart, under the gap of {settings['macro_pair_gap']} um")
     grid = collections.defaultdict(list)
     for name, (_, box, _) in macros.items():
         keep_out = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)

@@ -20,6 +20,7 @@ set lane_width 2180.0
 set macro_halo 20.0
 set delay_line_start 285.0
 set window_channel 80.0
+set macro_pair_gap 3.78
 set spectrum_start 1417.0
 set channel_blockage_below 100.0
 set pin_layer_south Metal2

@@ -99,7 +99,10 @@ proc width_of {inst} { ord::dbu_to_microns [[$inst getMaster] getWidth] }
 # lines stand along its die edge with their pins towards the lane, first stage to the west. The window memory
 # stands at the west edge beside the pixel pins, facing its lane: turned to face east, its Metal4 supply pins
 # would run east-west, along the Metal5 straps that must cross them. The two half-spectrum memories stand back to
-# back on the centre line at the east end of the lanes, each facing its own lane.
+# back on the centre line at the east end of the lanes, each facing its own lane. The kit's memories may not abut:
+# their edge shapes on Metal2 and their n-wells break the spacing rules (M2.b, NW.b1 of 1.8 um) across the seam,
+# so the two macros of every back-to-back pair stand macro_pair_gap apart, one row, which the halo keeps free of
+# cells.
 foreach lane {0 1} {
     set north [expr {$lane == 0}]
     set x $delay_line_start
@@ -116,14 +119,14 @@ foreach lane {0 1} {
 
 }
 set lower [dict get $macros spectrum_1]
-place_at $lower $spectrum_start [expr {$centre - [height_of $lower]}] R0
-place_at [dict get $macros spectrum_0] $spectrum_start [top_of $lower] MX 0
+place_at $lower $spectrum_start [expr {$centre - $macro_pair_gap / 2.0 - [height_of $lower]}] R0
+place_at [dict get $macros spectrum_0] $spectrum_start [expr {[top_of $lower] + $macro_pair_gap}] MX 0
 
 # The back end's eight memories stand in four back-to-back pairs east of the lanes, from north to south phase
 # bank 0, phase bank 1, reference and gain, with equal logic channels between them and the die edges.
 set phase [by_name [dict get $macros phase]]
 set pairs [list [lrange $phase 0 1] [lrange $phase 2 3] [by_name [dict get $macros reference]] [by_name [dict get $macros gain]]]
-set pair_height [expr {2 * [height_of [lindex $phase 0]]}]
+set pair_height [expr {2 * [height_of [lindex $phase 0]] + $macro_pair_gap}]
 set pair_width [width_of [lindex $phase 0]]
 set channel [expr {($core_top - $core_bottom - 4 * $pair_height) / 5.0}]
 set x [expr {$lane_width + ($core_right - $lane_width - $pair_width) / 2.0}]
@@ -131,7 +134,7 @@ set y [expr {$core_top - $channel - $pair_height}]
 foreach pair $pairs {
     lassign $pair upper lower
     place_at $lower $x $y R0
-    place_at $upper $x [top_of $lower] MX 0
+    place_at $upper $x [expr {[top_of $lower] + $macro_pair_gap}] MX 0
     set y [expr {$y - $channel - $pair_height}]
 }
 

@@ -6,8 +6,9 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2850000 1970000 ) ;
 ROW ROW_0 CoreSite 10080 11340 N DO 5895 BY 1 STEP 480 0 ;
 ROW ROW_513 CoreSite 10080 1950480 FS DO 5895 BY 1 STEP 480 0 ;
-COMPONENTS 6 ;
+COMPONENTS 7 ;
     - u_delay RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 199680 1890000 ) FS ;
+    - u_delay_b RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 199680 1825640 ) N ;
     - u_near sg13g2_buf_2 + PLACED ( 600000 1880000 ) N ;
     - u_flop_a sg13g2_sdfrbpq_1 + PLACED ( 600000 1000000 ) N ;
     - u_flop_b sg13g2_sdfrbpq_1 + PLACED ( 620000 1000000 ) N ;
