@@ -37,6 +37,12 @@ synth = "build/flow/synth/synth.v"
 def = "build/flow/7_final.def"
 gds = "build/flow/7_final.gds"
 
+# The kit's extra rule set runs flat on one thread. On this 6.3 mm2 die its first part spent over 70 minutes on a
+# single rule (Act.c) without ending, while its other five parts were clean (runs/012-full-signoff.rst). A release
+# of over 10,000 cells leaves it out as well; the main deck runs whole.
+[decks]
+extra_rules = false
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
