@@ -6,3 +6,13 @@ proc read_corners {} {
         foreach master $::macro_masters { read_liberty -corner $corner [macro_view $master lib $macro_corner] }
     }
 }
+
+# A stage after the clock tree: both corners, the functional constraints and propagated clocks.
+proc open_clocked_stage {db} {
+    read_db $db
+    read_corners
+    set ::clock_tree_built 1
+    read_sdc constraints/fap_func.sdc
+    set_propagated_clock [all_clocks]
+    set_wire_values
+}

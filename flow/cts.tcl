@@ -9,7 +9,7 @@ read_db $build/4_place.odb
 read_corners
 read_sdc constraints/fap_func.sdc
 set_wire_values
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 
 # PORT BUFFERS

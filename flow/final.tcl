@@ -5,12 +5,7 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/6_route.odb
-read_corners
-set ::clock_tree_built 1
-read_sdc constraints/fap_func.sdc
-set_propagated_clock [all_clocks]
-set_wire_values
+open_clocked_stage $build/6_eco.odb
 
 # FILL
 # Plain fill only: the kit's decap cells break rule M1.b.
@@ -43,6 +38,9 @@ foreach corner {slow fast} {
     report_clock_latency -scenes $corner > $reports/7_final_clock_$corner.txt
     report_clock_skew -scenes $corner >> $reports/7_final_clock_$corner.txt
 }
+# scan_en is constant in this mode, but its buffer tree switches in shift mode, whose slews sign-off holds to the
+# same limits: it is freed for the electrical reports.
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_final_electrical.txt
 
 # Hold repair names its cells hold<N>; fill cells are no part of the cell area.
@@ -65,6 +63,7 @@ set_max_transition 1.2 [current_design]
 set eco_file [open $reports/7_final_eco_slew.txt]
 set eco_slew [regexp -all {VIOLATED} [read $eco_file]]
 close $eco_file
+set_case_analysis 0 [get_ports scan_en]
 set eco_hold [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.02]
 set eco_report [open $reports/7_final_eco_hold.txt w]
 foreach path_end $eco_hold {

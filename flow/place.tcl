@@ -11,7 +11,7 @@ set_wire_values
 
 # Repair keeps to the cells that synthesis may use: no clock gate without a test enable, and none of the cells
 # that the platform bars.
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+set_dont_use $repair_dont_use
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed

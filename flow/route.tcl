@@ -5,13 +5,8 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/5_cts.odb
-read_corners
-set ::clock_tree_built 1
-read_sdc constraints/fap_func.sdc
-set_propagated_clock [all_clocks]
-set_wire_values
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+open_clocked_stage $build/5_cts.odb
+set_dont_use $repair_dont_use
 
 # GLOBAL ROUTE
 # Metal2 and Metal3 are kept light, because crowding them slows detailed routing most; Metal5 also carries the grid.
@@ -88,31 +83,33 @@ repair_timing -hold -hold_margin 0.1
 set_clock_uncertainty -hold 0.04 $macro_clocks
 
 # CONSTANT NETS
-# The timer sees no edge behind a tie cell, so repair leaves the buffers and inverters that carry a tie cell's value
-# at the size they came, while sign-off still times their slew. Each one whose net spans more than
+# The timer sees no edge behind a tie cell, nor on scan_en's tree while this mode holds it, so repair leaves their
+# buffers and inverters at the size they came or shrinks them for area, while sign-off still times their slew (one
+# buf_1 on scan_en's tree drove 430 um to 1.25 ns, runs/013). Each one whose net spans more than
 # constant_net_span is made a size-4 cell.
 set constant_net_span 150
-set pending {}
+set pending [list [[$block findBTerm scan_en] getNet]]
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { lappend pending $inst }
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
 }
 set resized 0
 while {[llength $pending]} {
-    set inst [lindex $pending end]
+    set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
-    foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach load [[$output getNet] getITerms] {
-            set next [$load getInst]
-            if {[$load isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$next getMaster] getName] -> kind size]} continue
-            lappend pending $next
-            set net [[$next findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-            if {$net eq "NULL" || $size >= 4} continue
-            set box [$net getTermBBox]
-            if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] <= $constant_net_span} continue
-            replace_cell [get_cells [$next getName]] sg13g2_${kind}_4
-            incr resized
-        }
+    foreach load [$net getITerms] {
+        set next [$load getInst]
+        if {[$load isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$next getMaster] getName] -> kind size]} continue
+        set output [[$next findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        if {$output eq "NULL"} continue
+        lappend pending $output
+        if {$size >= 4} continue
+        set box [$output getTermBBox]
+        if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] <= $constant_net_span} continue
+        replace_cell [get_cells [$next getName]] sg13g2_${kind}_4
+        incr resized
     }
 }
 puts "constant nets: $resized drivers resized"

@@ -1,0 +1,58 @@
+source flow/config.tcl
+source flow/libraries.tcl
+source flow/corners.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+open_clocked_stage $build/6_route.odb
+set_dont_use $repair_dont_use
+set block [ord::get_db_block]
+
+# EXTRACTED WIRES
+# Detailed routing can detour a net that its global route took straight, so the routed wires are extracted and
+# every slew and load is judged on them. scan_en is freed, since its tree switches in shift mode.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build/6_eco_before.spef
+read_spef $build/6_eco_before.spef
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators > $reports/6_eco_before.txt
+
+# REPAIR
+# The margins cover sign-off's slow corner, whose wire capacitance is 1.12 times this extraction.
+proc placement {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+set before [placement]
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+# REROUTE
+# Nets on every cell that was added, resized or moved lose their wires, and the router connects them again.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set changed [$net getName] $net
+    }
+}
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $changed] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $reports/6_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $route_layer_max
+
+write_db $build/6_eco.odb
