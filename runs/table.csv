@@ -9,3 +9,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 008-electrical,route,0.287,0.000,0.019,0,0,2856825
 009-macro-hold,route,0.305,0.000,0.075,0,0,2860735
 011-new-placement,route,0.286,0.000,0.072,0,0,2860842
+013-macro-gap,final,0.193,0.000,0.082,0,0,2875091
+014-signoff-pass,signoff,0.157,0.000,0.031,0,0,2875091
