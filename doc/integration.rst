@@ -66,3 +66,13 @@ Scan
 16 chains run on clk, from scan_in[i] to scan_out[i], stitched by placement,
 with 1,568 or 1,569 flops each. scan_en selects shift and must be low in
 operation. The four reset synchronizer flops are not on a chain.
+
+Fill and rule checks
+--------------------
+
+The GDS carries the kit's filler cells in every free row site but no metal or
+active fill, so the kit's density rules were not run on it. We leave fill to
+chip integration, where it is drawn over the whole die at once. The block's
+sign-off ran the kit's main DRC deck clean. The kit's extra rule set was not
+run to its end on this 6.3 mm² die, since one of its rules ran for over an hour
+on a single thread, and it should be run on the filled chip.
