@@ -73,6 +73,5 @@ Fill and rule checks
 The GDS carries the kit's filler cells in every free row site but no metal or
 active fill, so the kit's density rules were not run on it. We leave fill to
 chip integration, where it is drawn over the whole die at once. The block's
-sign-off ran the kit's main DRC deck clean. The kit's extra rule set was not
-run to its end on this 6.3 mm² die, since one of its rules ran for over an hour
-on a single thread, and it should be run on the filled chip.
+sign-off ran the kit's main DRC deck clean, and its extra rule set, in a run of
+its own that took 85 minutes, found no marker either.

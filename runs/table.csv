@@ -11,3 +11,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 011-new-placement,route,0.286,0.000,0.072,0,0,2860842
 013-macro-gap,final,0.193,0.000,0.082,0,0,2875091
 014-signoff-pass,signoff,0.157,0.000,0.031,0,0,2875091
+015-extra-drc,signoff drc,,,,,0,
