@@ -14,6 +14,7 @@ output folder.
           deck         ran 862 KLayout rules
     Rule Act.c: 0 error(s)
 
-The main deck and all six parts of the extra set found no marker. The run took 85 minutes, most of it in rule
-Act.c of the first part on one thread, so the whole sign-off keeps the extra set out and this run stands for it
-on this layout. Density was not checked, since the block has no metal fill.
+The main deck and all six parts of the extra set found no marker. The parts ran side by side, one thread each.
+The first part took 4,740 s and set the check's 85 minutes, the other five 706 to 2,073 s. The time of single
+rules was not measured. The whole sign-off keeps the extra set out for that time, and this run stands for it on
+this layout. Density was not checked, since the block has no metal fill.

@@ -37,9 +37,9 @@ synth = "build/flow/synth/synth.v"
 def = "build/flow/7_final.def"
 gds = "build/flow/7_final.gds"
 
-# The kit's extra rule set runs flat on one thread and takes 85 minutes on this 6.3 mm2 die, most of it in rule
-# Act.c. It ran clean on this layout in a drc run of its own (runs/015-extra-drc.rst); the whole run leaves it
-# out, as a release of over 10,000 cells does, and the main deck runs whole.
+# The kit's extra rule set runs flat, one thread a part, and its first part alone takes 79 minutes on this 6.3 mm2
+# die. It ran clean on this layout in a drc run of its own (runs/015-extra-drc.rst); the whole run leaves it out,
+# as a release of over 10,000 cells does, and the main deck runs whole.
 [decks]
 extra_rules = false
 
