@@ -76,3 +76,7 @@ max = 8192
 [[goal]]
 figure = "bench_latency_cycles"
 max = 900
+
+[[goal]]
+figure = "die_area_um2"
+max = 6332700
