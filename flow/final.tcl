@@ -5,7 +5,7 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
 
-open_clocked_stage $build/6_eco.odb
+open_clocked_stage $build/6_repair.odb
 
 # FILL
 # Plain fill only: the kit's decap cells break rule M1.b.

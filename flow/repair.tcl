@@ -13,10 +13,10 @@ set block [ord::get_db_block]
 # Detailed routing can detour a net that its global route took straight, so the routed wires are extracted and
 # every slew and load is judged on them. scan_en is freed, since its tree switches in shift mode.
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build/6_eco_before.spef
-read_spef $build/6_eco_before.spef
+write_spef $build/6_repair_before.spef
+read_spef $build/6_repair_before.spef
 unset_case_analysis [get_ports scan_en]
-report_check_types -max_slew -max_capacitance -violators > $reports/6_eco_before.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/6_repair_before.txt
 
 # REPAIR
 # The margins cover sign-off's slow corner, whose wire capacitance is 1.12 times this extraction.
@@ -51,8 +51,8 @@ dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [dict size $changed] nets rerouted"
+puts "repair: [dict size $changed] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $reports/6_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $route_layer_max
+detailed_route -output_drc $reports/6_repair_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $route_layer_max
 
-write_db $build/6_eco.odb
+write_db $build/6_repair.odb
