@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/libraries.tcl
 source flow/corners.tcl
+source flow/incremental.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -20,14 +21,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/6_repair_bef
 
 # REPAIR
 # The margins cover sign-off's slow corner, whose wire capacitance is 1.12 times this extraction.
-proc placement {} {
-    set cells {}
-    foreach inst [$::block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $cells
-}
-set before [placement]
+set before [cell_states]
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
@@ -35,23 +29,7 @@ detailed_placement
 check_placement -verbose
 
 # REROUTE
-# Nets on every cell that was added, resized or moved lose their wires, and the router connects them again.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set changed [$net getName] $net
-    }
-}
-dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "repair: [dict size $changed] nets rerouted"
+puts "repair: [destroy_changed_wires $before] nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $reports/6_repair_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $route_layer_max
 

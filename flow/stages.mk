@@ -16,12 +16,12 @@ $(BUILD)/6_route.odb: $(BUILD)/route.inputs
 	$(ROUTER) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log > /dev/null
 route: $(BUILD)/6_route.odb
 
-INPUTS_repair := $(BUILD)/6_route.odb flow/repair.tcl $(FLOW_LATE)
+INPUTS_repair := $(BUILD)/6_route.odb flow/repair.tcl flow/incremental.tcl $(FLOW_LATE)
 $(BUILD)/6_repair.odb: $(BUILD)/repair.inputs
 	$(ROUTER) flow/repair.tcl 2>&1 | tee $(LOGS)/6_repair.log > /dev/null
 repair: $(BUILD)/6_repair.odb
 
-INPUTS_final := $(BUILD)/6_repair.odb flow/final.tcl $(FLOW_LATE)
+INPUTS_final := $(BUILD)/6_repair.odb flow/final.tcl flow/finish.tcl $(FLOW_LATE)
 $(BUILD)/7_final.odb: $(BUILD)/final.inputs
 	$(ROUTER) flow/final.tcl 2>&1 | tee $(LOGS)/7_final.log > /dev/null
 $(BUILD)/7_final.def $(BUILD)/7_final.v $(BUILD)/7_final.spef: $(BUILD)/7_final.odb
