@@ -31,6 +31,7 @@ module fap_tb;
   localparam int S_CORE_RESET = 0;
   localparam int S_IDLE = 1;
   localparam int S_LINE_ACTIVE = 2;
+  localparam logic [31:0] STATUS_IN_CORE_RESET = 32'h3;   // core_reset and idle, from the first aclk edge on
   localparam logic [2:0] IRQ_IN_OVERFLOW = 3'b001;
   localparam logic [2:0] IRQ_FRAMING = 3'b010;
   localparam logic [2:0] IRQ_OUT_OVERFLOW = 3'b100;
@@ -367,18 +368,31 @@ module fap_tb;
   endtask
 
   task automatic axi_read_raw(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
-    bit taken;
-    bit done;
-    int waited;
+    longint taken_edge;
     axi_drive_point();
+    axi_read_present(address);
+    axi_read_finish(address, data, response, taken_edge);
+  endtask
+
+  task automatic axi_read_present(input logic [15:0] address);
     s_axi_araddr = address;
     s_axi_arprot = 3'($urandom);
     s_axi_arvalid = 1'b1;
+  endtask
+
+  // Completes a read whose address is presented: waits for the address to be taken, then for the response.
+  task automatic axi_read_finish(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                                 output longint taken_edge);
+    bit taken;
+    bit done;
+    int waited;
     taken = 0;
+    taken_edge = -1;
     waited = 0;
     while (!taken) begin
       axi_sample_point();
       taken = s_axi_arready;
+      taken_edge = cycle;
       waited++;
       if (waited > axi_timeout) begin
         fail($sformatf("AXI read of %h not taken", address));
@@ -914,11 +928,31 @@ module fap_tb;
   // CORE RESET
   int refused_index = 0;
 
+  // rst_n falls so that clk edge 1 and edge 3 are aclk edges, with a read of STATUS presented before edge 1.
+  // The slave takes it at edge 3, the first aclk edge at which the core is in reset, and returns what
+  // STATUS shows there.
   task automatic core_reset_assert();
+    logic [31:0] status;
+    logic [1:0] response;
+    longint first_edge;
+    longint taken_edge;
+    axi_lock();
+    axi_drive_point();
+    axi_read_present(A_STATUS);
+    @(negedge clk);
     rst_n = 1'b0;
+    first_edge = cycle;
     $display("NOTE rst_n low at edge %0d, line %0d sent", cycle, current_sent);
     discard_armed = 1;
-    clocks(4);
+    axi_read_finish(A_STATUS, status, response, taken_edge);
+    axi_unlock();
+    if (taken_edge != first_edge + 2)
+      fail($sformatf("STATUS read at rst_n's fall taken at edge %0d, expected edge 3 (%0d)", taken_edge,
+                     first_edge + 2));
+    if (response !== OKAY || status !== STATUS_IN_CORE_RESET)
+      fail($sformatf("STATUS at the first aclk edge of a core reset: response %0d, %h, expected %h", response,
+                     status, STATUS_IN_CORE_RESET));
+    clocks(1);
   endtask
 
   // what the AXI side shows while the core is in reset
@@ -928,8 +962,8 @@ module fap_tb;
     index = $urandom_range(0, WORDS - 1);
     refused_index = index;
     axi_read(A_STATUS, status);
-    if (!status[S_CORE_RESET])
-      fail($sformatf("STATUS %h during core reset, core_reset clear", status));
+    if (status !== STATUS_IN_CORE_RESET)
+      fail($sformatf("STATUS %h later in core reset, expected %h", status, STATUS_IN_CORE_RESET));
     axi_check(A_DROP_COUNT, 0, "DROP_COUNT in core reset");
     axi_check(A_CENTRE, 0, "CENTRE in core reset");
     axi_check(A_LINE_COUNT, 0, "LINE_COUNT in core reset");
@@ -1303,8 +1337,8 @@ module fap_tb;
   task automatic check_in_core_reset_startup();
     logic [31:0] status;
     axi_read(A_STATUS, status);
-    if (!status[S_CORE_RESET])
-      fail($sformatf("STATUS %h during core reset, core_reset clear", status));
+    if (status !== STATUS_IN_CORE_RESET)
+      fail($sformatf("STATUS %h during core reset at power-up, expected %h", status, STATUS_IN_CORE_RESET));
     axi_check(A_DROP_COUNT, 0, "DROP_COUNT in core reset");
     axi_check(A_CENTRE, 0, "CENTRE in core reset");
     axi_check(A_LINE_COUNT, 0, "LINE_COUNT in core reset");
