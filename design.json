@@ -77,7 +77,8 @@
       "+test=carrier_sweep +seed=2",
       "+test=config_change",
       "+test=axi_collide +seed=5",
-      "+test=gap_lines"
+      "+test=gap_lines",
+      "+test=extremes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -6,6 +6,7 @@ module fap_tb;
   localparam int PIXELS = 8192;
   localparam int WORDS = 2048;
   localparam int MAX_ERRORS = 20;
+  localparam int LONGEST_STALL = 29;     // 31 FIFO entries, skid and port register, less 4 words on their way
 
   // register map
   localparam logic [15:0] A_ID = 16'h0000;
@@ -139,15 +140,24 @@ module fap_tb;
   int lines;
 
   // scenario options
-  typedef enum int {READY_HIGH, READY_MOSTLY, READY_RANDOM, READY_STALL} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_MOSTLY, READY_RANDOM, READY_STALL, READY_BY_LINE} ready_mode_t;
   ready_mode_t ready_mode;
   bit overflow_allowed;
   bit measure;
   bit inline_gaps;
   int gap_longest;
+  int longest_stall;
   bit collide;
   bit clean_run;
   int lanes_built = 2;
+
+  // options of single lines, for the run of the interface's extremes
+  ready_mode_t line_ready [MAX_LINES];
+  int first_word_stall [MAX_LINES];    // res_ready low for this many cycles from the line's first word
+  bit loss_allowed [MAX_LINES];
+  bit loss_expected [MAX_LINES];
+  bit line_gaps [MAX_LINES];           // random idle cycles between the line's beats
+  int words_lost [MAX_LINES];
 
   // line descriptor fields
   function automatic int kind_of(int n);
@@ -571,7 +581,7 @@ module fap_tb;
     if (column == WORDS - 1) begin
       if (compare_words[current_line] == WORDS && data !== expected)
         fail($sformatf("line %0d column %0d (last): got %h, expected %h", current_line, column, data, expected));
-    end else if (!overflow_allowed) begin
+    end else if (!overflow_allowed && !loss_allowed[current_line]) begin
       fail($sformatf("line %0d: res_eol on word %0d", current_line, column));
     end else if (data === expected_last && data !== 32'd0) begin
       drops_low += WORDS - 1 - column;
@@ -586,8 +596,14 @@ module fap_tb;
       fail($sformatf("line %0d: line end after %0d words is %h, expected %h or 0", current_line, column, data,
                      expected_last));
     end
-    if (column != WORDS - 1)
-      $display("NOTE line %0d: %0d words, then line end %h", current_line, column, data);
+    if (column != WORDS - 1) begin
+      words_lost[current_line] = (data === 32'd0 && expected_last !== 32'd0) ? WORDS - column : WORDS - 1 - column;
+      $display("NOTE line %0d: %0d words, then line end %h, %0d words lost", current_line, column, data,
+               words_lost[current_line]);
+    end
+    if (loss_expected[current_line] && column == WORDS - 1)
+      fail($sformatf("line %0d: a res_ready stall of %0d cycles lost no word", current_line,
+                     first_word_stall[current_line]));
     words_total += column + 1;
     eol_edge[current_line] = show_edge;
     current_line++;
@@ -645,6 +661,21 @@ module fap_tb;
       READY_HIGH: res_ready = 1'b1;
       READY_MOSTLY: res_ready = ($urandom_range(0, 7) != 0);
       READY_RANDOM: res_ready = 1'($urandom);
+      READY_BY_LINE: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          res_ready = 1'b0;
+        end else if (current_line < lines && first_word_stall[current_line] > 0 && !stall_started[current_line] &&
+                     column == 0 && res_valid) begin
+          stall_started[current_line] = 1;
+          stall_left = first_word_stall[current_line] - 1;
+          res_ready = 1'b0;
+          $display("NOTE res_ready low for %0d cycles from the first word of line %0d", first_word_stall[current_line],
+                   current_line);
+        end else begin
+          res_ready = (current_line < lines && line_ready[current_line] == READY_RANDOM) ? 1'($urandom) : 1'b1;
+        end
+      end
       default: begin
         if (stall_left < 0 && last_line_sent >= 0 && cycle > last_line_sent + 1500)
           stall_left = 0;
@@ -802,7 +833,7 @@ module fap_tb;
           spacing = 0;
         if (kind == K_SLOW_START && beat < at)
           spacing = extra;
-        if (inline_gaps && $urandom_range(0, 63) == 0)
+        if ((inline_gaps || line_gaps[n]) && $urandom_range(0, 63) == 0)
           spacing += $urandom_range(1, gap_longest);
         pixel_idle(spacing);
       end
@@ -1227,6 +1258,7 @@ module fap_tb;
         collide = 1;
         axi_slow_ready = 1;
       end
+      "extremes": ready_mode = READY_BY_LINE;
       default: ;
     endcase
     if ($value$plusargs("ready=%s", mode))
@@ -1238,6 +1270,29 @@ module fap_tb;
       inline_gaps = 0;
     if (!$value$plusargs("gap_longest=%d", gap_longest))
       gap_longest = 80;
+    if (!$value$plusargs("longest_stall=%d", longest_stall))
+      longest_stall = LONGEST_STALL;
+
+    // Extremes: one cycle more than the longest res_ready stall that loses no word, then that stall, both
+    // from the first word of a line, where 48 words come one a cycle. Later a line under random res_ready
+    // with gaps inside it, whose end before a pause loses words.
+    for (int n = 0; n < MAX_LINES; n++) begin
+      line_ready[n] = READY_HIGH;
+      first_word_stall[n] = 0;
+      loss_allowed[n] = 0;
+      loss_expected[n] = 0;
+      line_gaps[n] = 0;
+      words_lost[n] = 0;
+    end
+    if (ready_mode == READY_BY_LINE && lines >= 6) begin
+      first_word_stall[0] = longest_stall + 1;
+      loss_allowed[0] = 1;
+      loss_expected[0] = 1;
+      first_word_stall[1] = longest_stall;
+      line_ready[5] = READY_RANDOM;
+      line_gaps[5] = 1;
+      loss_allowed[5] = 1;
+    end
 
     // stalls: one over a line end, a long one over the next line's end, and short ones inside lines
     for (int n = 0; n < MAX_LINES; n++) begin
@@ -1260,7 +1315,7 @@ module fap_tb;
       stall_length[n] = 300;
     end
 
-    clean_run = ready_mode != READY_STALL;
+    clean_run = ready_mode != READY_STALL && ready_mode != READY_BY_LINE;
     for (int n = 0; n < lines; n++) begin
       // Over rate, the words of the windows that end before the fast beats are exact.
       compare_words[n] = WORDS;
@@ -1458,6 +1513,9 @@ module fap_tb;
     read_case();
     choose_options();
     watchdog_cycles = 80000 + lines * 30000;
+    for (int n = 0; n < lines; n++)
+      if (kind_of(n) == K_SLOW_START)
+        watchdog_cycles += at_of(n) * extra_of(n);
     $display("NOTE test %s: %0d lines, seed %0d, clk %0.3f ns", test_name, lines, seed, period_ns);
     responses_ready();
 
@@ -1513,7 +1571,8 @@ module fap_tb;
         await_line(n);
       end else begin
         if (n + 1 < lines && wait_after > 31 && wait_after < 599)
-          $display("NOTE line %0d: gap of %0d cycles inside the range the pixel port rules out", n, wait_after);
+          $display("NOTE line %0d: the next pix_sol comes %0d cycles after pix_eol, inside the band that the gap rule rules out",
+                   n, wait_after + 1);
         pixel_idle(wait_after);
         wait_after = 0;
       end
