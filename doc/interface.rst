@@ -343,6 +343,10 @@ rst_n alone
   the core is out of reset. A pix_sol beat is taken from clk edge 3 on.
 - The AXI slave keeps serving registers. Memory accesses are refused with
   SLVERR until edge 3.
+- STATUS reads 0x3 at every aclk edge after edge 2 until the core leaves
+  reset. core_reset is set, idle is set because the distributor, lanes, back
+  end and output FIFO are held empty, and line_active is clear because no
+  beat is taken.
 
 aresetn alone
 ~~~~~~~~~~~~~
@@ -354,6 +358,9 @@ aresetn alone
   are low from aclk edge 2 after aresetn falls. A request present at aclk
   edge 3 after the release is served.
 - The sticky bits are cleared, and irq is low from aclk edge 2.
+- No register can be read while the slave is in reset. STATUS belongs to the
+  core, so the first read after the release shows the core as it is, a line
+  still in progress included.
 
 Both together
 ~~~~~~~~~~~~~
@@ -367,5 +374,6 @@ Integration notes
 - Window coefficients, reference and gain are written by software before the
   first line. A gain of 16,384 is unity.
 - Lines must respect the gap rule of the pixel port.
-- The classifier must accept results at the line rate on average. A stall of
-  more than about 30 words loses words, as described under output overflow.
+- The classifier must accept results at the line rate on average. A
+  res_ready stall of up to 29 cycles never loses a word. A longer one can,
+  as described under output overflow.

@@ -859,7 +859,7 @@ module fap_tb;
     mid_line_work++;
     fork
       begin
-        axi_reset_pulse();
+        axi_reset_pulse(1);
         mid_line_work--;
       end
     join_none
@@ -940,8 +940,9 @@ module fap_tb;
   endtask
 
   // aresetn alone, while a line streams in
-  task automatic axi_reset_pulse();
+  task automatic axi_reset_pulse(bit inside_line);
     logic [31:0] count_before;
+    logic [31:0] status;
     axi_read(A_LINE_COUNT, count_before);
     axi_lock();
     axi_drive_point();
@@ -954,6 +955,11 @@ module fap_tb;
     irq_enable = '0;
     check_register_defaults();
     axi_check(A_LINE_COUNT, count_before, "LINE_COUNT across the AXI reset");
+
+    // STATUS belongs to the core, which goes on with the line it was taking
+    axi_read(A_STATUS, status);
+    if (status[S_CORE_RESET] || status[S_LINE_ACTIVE] != inside_line)
+      fail($sformatf("STATUS %h after an AXI reset %0s a line", status, inside_line ? "inside" : "between"));
   endtask
 
   // CORE RESET
@@ -1530,7 +1536,7 @@ module fap_tb;
       if (n > 0 && (axi_reset_before(n) || axi_reset_inside(n - 1))) begin
         wait_quiet();
         if (axi_reset_before(n))
-          axi_reset_pulse();
+          axi_reset_pulse(0);
         after_axi_reset(n);
       end
       wait_quiet();
