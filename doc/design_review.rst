@@ -122,3 +122,13 @@ named by their plusargs (``test=...``).
        flushes only 40 cycles after a line ends with no new line. Lines follow
        each other within 32 cycles or at least 600 apart.
      - test=gap_lines, test=workload
+   * - A classifier that takes results at the line rate on average can still
+       lose words: with res_ready high in half the cycles at random, the
+       bursts of a line's first and last windows, at one word a cycle,
+       overfill the 33 places of the output FIFO, skid and port register.
+     - minor
+     - none in revisions A and B, RTL frozen; the interface specification
+       and the integration notes give the bursts and the longest stall
+       without loss, 29 cycles
+     - test=extremes (stalls of 29 and 30 cycles, random res_ready with gaps
+       inside a line)

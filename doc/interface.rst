@@ -374,6 +374,7 @@ Integration notes
 - Window coefficients, reference and gain are written by software before the
   first line. A gain of 16,384 is unity.
 - Lines must respect the gap rule of the pixel port.
-- The classifier must accept results at the line rate on average. A
-  res_ready stall of up to 29 cycles never loses a word. A longer one can,
-  as described under output overflow.
+- The classifier must accept results at the line rate on average, and
+  words come in bursts of up to 48 at one a cycle. A single res_ready stall
+  of up to 29 cycles, with res_ready high otherwise, never loses a word. A
+  longer one can, as described under output overflow.
