@@ -6,7 +6,7 @@ module fap_tb;
   localparam int PIXELS = 8192;
   localparam int WORDS = 2048;
   localparam int MAX_ERRORS = 20;
-  localparam int LONGEST_STALL = 29;     // 31 FIFO entries, skid and port register, less 4 words on their way
+  localparam int LONGEST_STALL = 29;     // 33 places (FIFO, skid, port) less 4 words let in by the registered ready
 
   // register map
   localparam logic [15:0] A_ID = 16'h0000;
@@ -1577,8 +1577,8 @@ module fap_tb;
         await_line(n);
       end else begin
         if (n + 1 < lines && wait_after > 31 && wait_after < 599)
-          $display("NOTE line %0d: the next pix_sol comes %0d cycles after pix_eol, inside the band that the gap rule rules out",
-                   n, wait_after + 1);
+          $display("NOTE line %0d: the next pix_sol comes %0d cycles after pix_eol, inside the gap rule's band", n,
+                   wait_after + 1);
         pixel_idle(wait_after);
         wait_after = 0;
       end
