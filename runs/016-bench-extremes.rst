@@ -64,6 +64,11 @@ bench passes with the twelve runs (17 s, 9.4 s of simulation), and so does the b
     +test=extremes: pass
     bench with assertions: PASS (12 runs)
 
+Gate simulation of all twelve runs on the synthesized and final netlists then in the build folder, from three
+random starts and from all ones, passed as well::
+
+    PASS  gatesim      24 of 24 items passed, 867 s
+
 Sweeps behind the figures
 -------------------------
 
