@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 TOP := fap_top
 BUILD := build/flow
+ECO_BUILD := build/revb
 LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 NETLIST ?= $(BUILD)/synth/synth.v
@@ -14,6 +15,7 @@ NETLIST ?= $(BUILD)/synth/synth.v
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export FLOW_BUILD := $(BUILD)
+export ECO_BUILD
 export FLOW_NETLIST := $(NETLIST)
 
 FLOW_COMMON := flow/config.tcl flow/libraries.tcl
@@ -63,6 +65,7 @@ $(BUILD)/4_place.odb: $(BUILD)/place.inputs
 place: $(BUILD)/4_place.odb
 
 include flow/stages.mk
+include flow/eco.mk
 
 # SIGN-OFF FEED POINTS
 # Generated from the final DEF and committed, since the sign-off configuration includes it.
@@ -85,10 +88,17 @@ views: $(BUILD)/7_final.gds $(BUILD)/7_final.odb
 	cp constraints/fap_func.sdc constraints/fap_shift.sdc $(BUILD)/views/
 
 # SIGN-OFF
-# Every stage from a clean checkout, then the whole sign-off and the project's own checks.
-signoff: flow
-	signoff run signoff/fap.toml
-	$(MAKE) checks SCAN_NETLIST=$(BUILD)/7_final.v CLOCK_DB=$(BUILD)/7_final.odb CLOCK_SPEF=$(BUILD)/7_final.spef
+# Both revisions from a clean checkout, then the whole sign-off of each, one after the other since a whole run
+# needs most of the memory, then the project's checks and revision B's equivalence proof. Every step runs, and
+# the target fails at the end if any of them failed.
+signoff: flow eco
+	status=0; \
+	signoff run signoff/fap.toml || status=1; \
+	signoff run signoff/fap_eco.toml || status=1; \
+	$(MAKE) checks SCAN_NETLIST=$(BUILD)/7_final.v CLOCK_DB=$(BUILD)/7_final.odb CLOCK_SPEF=$(BUILD)/7_final.spef || status=1; \
+	$(MAKE) checks-eco || status=1; \
+	$(MAKE) equiv EQUIV_OF=eco || status=1; \
+	exit $$status
 
 flow: gds
 
@@ -109,6 +119,8 @@ EQUIV_SOURCE_place := $(BUILD)/4_place.odb
 EQUIV_SOURCE_synth := $(BUILD)/synth/synth.v
 EQUIV_NETLIST_final := $(BUILD)/7_final.v
 EQUIV_SOURCE_final := $(BUILD)/7_final.odb
+EQUIV_NETLIST_eco := $(ECO_BUILD)/8_eco.v
+EQUIV_SOURCE_eco := $(ECO_BUILD)/8_eco.odb
 EQUIV_DIR = $(realpath build)/flow-equiv-$(EQUIV_OF)
 MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
           RM_IHPSG13_1P_256x64_c2_bm_bist
