@@ -16,11 +16,11 @@ ROUTED_SPEF ?= $(BUILD)/7_final.spef
 HOLD_DEF ?= $(BUILD)/7_final.def
 HOLD_BEFORE ?=
 
-.PHONY: checks checks-bad check-flow check-flow-bad check-assertions check-assertions-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density \
-        check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
+.PHONY: checks checks-bad check-flow check-flow-bad check-assertions check-assertions-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density check-grid checks-eco check-flow-eco \
+        check-flow-eco-bad check-grid-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
 
 checks: check-assertions check-flow check-scan check-reset check-clock check-hold-area check-eco-forecast check-density
-checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
+checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad check-grid-bad check-flow-eco-bad
 
 check-clock check-eco-forecast check-clock-bad: THREADS = 4
 
@@ -76,6 +76,37 @@ check-density:
 check-density-bad:
 	checks/expect_failure.sh tests/cases/region_density_bad/expected.txt -- \
 	    python3 checks/region_density.py --def tests/cases/region_density_bad/placed.def
+
+# SUPPLY GRID OF AN ECO
+# The sign-off's frozen check has no kind for the grid, so the supply nets' shapes and pins are compared here.
+GRID_START ?= $(BUILD)/7_final.def
+GRID_DEF ?= $(ECO_BUILD)/8_eco.def
+check-grid:
+	python3 checks/grid_compare.py --start $(GRID_START) --def $(GRID_DEF)
+
+check-grid-bad:
+	checks/expect_failure.sh tests/cases/grid_compare_bad/expected.txt -- \
+	    python3 checks/grid_compare.py --start tests/cases/grid_compare_bad/start.def --def tests/cases/grid_compare_bad/changed.def
+
+# REVISION B
+# The same checks on the ECO's layout, with its own bounds on changed cells: 3% and 2% of revision A's 145,691
+# instances besides fill.
+ECO_CELLS_CHANGED := 4370
+ECO_CELLS_MOVED := 2913
+checks-eco:
+	$(MAKE) check-flow-eco check-hold-area check-density check-clock check-scan check-grid CHECKS=build/checks-eco \
+	    HOLD_DEF=$(ECO_BUILD)/8_eco.def PLACED_DEF=$(ECO_BUILD)/8_eco.def CLOCK_DB=$(ECO_BUILD)/8_eco.odb \
+	    CLOCK_SPEF=$(ECO_BUILD)/8_eco.spef SCAN_NETLIST=$(ECO_BUILD)/8_eco.v
+
+check-flow-eco:
+	python3 checks/flow_result.py --reports $(ECO_BUILD)/reports --stage 8_eco --name fap_eco \
+	    --most cells_added_resized=$(ECO_CELLS_CHANGED) --most cells_moved=$(ECO_CELLS_MOVED)
+
+check-flow-eco-bad:
+	checks/expect_failure.sh tests/cases/flow_result_eco_bad/expected.txt -- \
+	    python3 checks/flow_result.py --reports tests/cases/flow_result_eco_bad --stage 8_eco --name fap_eco \
+	    --pending tests/cases/flow_result_eco_bad/pending --most cells_added_resized=$(ECO_CELLS_CHANGED) \
+	    --most cells_moved=$(ECO_CELLS_MOVED)
 
 # ROUTED LAYOUT AGAINST THE CLOSURE TARGETS
 check-flow:
