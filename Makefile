@@ -22,7 +22,7 @@ FLOW_COMMON := flow/config.tcl flow/libraries.tcl
 comma := ,
 space := $(subst x,,x x)
 
-.PHONY: all synth floorplan scan pdn place flow check-floorplan early equiv ci versions views signoff FORCE
+.PHONY: all synth floorplan scan pdn place flow check-floorplan early equiv ci versions views views-eco signoff FORCE
 
 all: flow
 
@@ -74,18 +74,25 @@ signoff/fap_power.toml: $(BUILD)/7_final.def flow/power_sources.py
 
 # HAND-OFF VIEWS
 # The timing views come from the functional SDC without its driving cells, which write_timing_model would count
-# into every arc.
+# into every arc. Revision B's add its own constraints.
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-views: $(BUILD)/7_final.gds $(BUILD)/7_final.odb
-	mkdir -p $(BUILD)/views
-	grep -v set_driving_cell constraints/fap_func.sdc > $(BUILD)/views/fap_func_views.sdc
+define write_views
+	mkdir -p $(2)
+	grep -v set_driving_cell constraints/fap_func.sdc $(3) > $(2)/fap_views.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner $(ROUTER) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	    VIEW_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=$$corner $(ROUTER) flow/views.tcl > $(2)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(BUILD)/7_final.gds $(BUILD)/views/fap_top.gds
-	cp $(BUILD)/7_final.v $(BUILD)/views/fap_top.v
-	cp $(BUILD)/7_final.spef $(BUILD)/views/fap_top.spef
-	cp constraints/fap_func.sdc constraints/fap_shift.sdc $(BUILD)/views/
+	cp $(1).gds $(2)/fap_top.gds
+	cp $(1).v $(2)/fap_top.v
+	cp $(1).spef $(2)/fap_top.spef
+	cp constraints/fap_func.sdc constraints/fap_shift.sdc $(3) $(2)/
+endef
+
+views: $(BUILD)/7_final.gds $(BUILD)/7_final.odb
+	$(call write_views,$(BUILD)/7_final,$(BUILD)/views,)
+
+views-eco: $(ECO_BUILD)/8_eco.gds $(ECO_BUILD)/8_eco.odb
+	$(call write_views,$(ECO_BUILD)/8_eco,$(ECO_BUILD)/views,constraints/fap_eco.sdc)
 
 # SIGN-OFF
 # Both revisions from a clean checkout, then the whole sign-off of each, one after the other since a whole run

@@ -1,18 +1,18 @@
 source flow/config.tcl
 source flow/libraries.tcl
-set build $::env(FLOW_BUILD)
-set views $build/views
+set stage $::env(VIEW_STAGE)
+set views $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
 file mkdir $views
 
 # One corner in each session: with several loaded, the fast view takes the slow clock-to-output.
-read_db $build/7_final.odb
+read_db $stage.odb
 set macro_corner [expr {$corner eq $fast_corner ? $fast_macro_corner : $corner}]
 read_libraries $corner $macro_corner
 set ::clock_tree_built 1
-read_sdc $views/fap_func_views.sdc
+read_sdc $views/fap_views.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/7_final.spef
+read_spef $stage.spef
 
 write_timing_model -library_name fap_top_$corner $views/fap_top_$corner.lib
 if {$corner eq $slow_corner} {
