@@ -12,3 +12,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 013-macro-gap,final,0.193,0.000,0.082,0,0,2875091
 014-signoff-pass,signoff,0.157,0.000,0.031,0,0,2875091
 015-extra-drc,signoff drc,,,,,0,
+017-revision-b-eco,eco final,0.194,0.000,0.081,,0,2877878
+018-revision-a-signoff,signoff,0.157,0.000,0.031,0,0,2875091
