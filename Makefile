@@ -78,7 +78,7 @@ signoff/fap_power.toml: $(BUILD)/7_final.def flow/power_sources.py
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 define write_views
 	mkdir -p $(2)
-	grep -v set_driving_cell constraints/fap_func.sdc $(3) > $(2)/fap_views.sdc
+	grep -hv set_driving_cell constraints/fap_func.sdc $(3) > $(2)/fap_views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=$$corner $(ROUTER) flow/views.tcl > $(2)/views_$$corner.log 2>&1 || exit 1; \
 	done
