@@ -15,3 +15,19 @@ fap,setup_slack_ns,0.15745
 fap,synth_cells,118399
 fap,timed_endpoints,112286
 fap,wire_length_um,7.37557e+06
+fap_eco,bench_latency_cycles,887
+fap_eco,bench_line_cycles,8192
+fap_eco,cell_area_um2,2.87788e+06
+fap_eco,core_area_um2,6.22283e+06
+fap_eco,die_area_um2,6.3327e+06
+fap_eco,excepted_endpoints,1672
+fap_eco,exceptions,8
+fap_eco,hold_slack_ns,0.03299
+fap_eco,max_delays_ns,6.25
+fap_eco,multicycles,3
+fap_eco,period_ns,6.25
+fap_eco,power_mw,135.176
+fap_eco,setup_slack_ns,0.166234
+fap_eco,synth_cells,118399
+fap_eco,timed_endpoints,112286
+fap_eco,wire_length_um,7.33754e+06

@@ -14,3 +14,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 015-extra-drc,signoff drc,,,,,0,
 017-revision-b-eco,eco final,0.194,0.000,0.081,,0,2877878
 018-revision-a-signoff,signoff,0.157,0.000,0.031,0,0,2875091
+019-revision-b-signoff,signoff,0.166,0.000,0.033,0,0,2877878
