@@ -5,10 +5,21 @@ These notes are for the chip integration team. The ports and their behaviour
 are in the interface specification (doc/interface.rst), and the block's
 function, floorplan and clocking are in the specification (doc/plan.rst).
 
+Revisions
+---------
+
+Two revisions ship. Revision B is revision A with 60 ps of hold uncertainty and
+a 0.8 ns transition limit on data nets, made by a script on revision A's routed
+layout. It has the same function, ports, pins, outline, macros, clock tree and
+supply grid, so the SoC can take either in the same place. It adds 326 cells
+(hold cells and buffers), resizes 44 and moves 25 (runs/017-revision-b-eco.rst).
+
 Hand-off views
 --------------
 
-``make views`` builds, from a clean checkout, the views that the SoC takes:
+``make views`` builds revision A's views from a clean checkout, into
+build/flow/views, and ``make views-eco`` builds revision B's into
+build/revb/views. Revision B's SDC adds constraints/fap_eco.sdc to each mode's own.
 
 .. list-table::
    :header-rows: 1
@@ -150,5 +161,6 @@ Fill and rule checks
 The GDS carries the kit's filler cells in every free row site but no metal or
 active fill, so the kit's density rules were not run on it. We leave fill to
 chip integration, where it is drawn over the whole die at once. The block's
-sign-off ran the kit's main DRC deck clean, and its extra rule set, in a run of
-its own that took 85 minutes, found no marker either.
+sign-off ran the kit's main DRC deck clean on both revisions. Its extra rule set
+ran on revision A alone, in a run of its own that took 85 minutes, and found no
+marker.
