@@ -10,7 +10,8 @@ file mkdir $reports
 
 # REVISION A
 # Revision A's routed database under revision B's constraints. Its wires are timed on sign-off's own extraction,
-# whose via resistances give slews up to 0.23 ns above the flow's extraction on the same wires.
+# with its via resistances and 1.12 times the capacitance at slow, which reads slews up to 0.24 ns above the flow's
+# extraction on the same wires.
 open_clocked_stage $base/7_final.odb
 read_sdc constraints/fap_eco.sdc
 set_dont_use $repair_dont_use

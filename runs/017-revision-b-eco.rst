@@ -47,8 +47,9 @@ The 57 pins at slow lie on 40 nets. We sorted them by what drives the net:
        buffer tree; the timer sees no edge behind a tie cell, so no repair saw these slews
 
 Hold had no miss: the worst endpoint had 11 ps at fast, a scan hop between phase-line read registers on different
-clock-gate branches. The flow's own extraction read these slews up to 0.23 ns lower than sign-off, because
-sign-off gives the vias their resistance. The ECO therefore times revision A's wires on sign-off's own
+clock-gate branches. The flow's own extraction read these slews up to 0.24 ns lower than sign-off (0.902 against 1.142 ns
+on dout_q[56] of the first column memory), since sign-off extracts with its own via resistances and takes
+1.12 times the capacitance at the slow corner. The ECO therefore times revision A's wires on sign-off's own
 extraction of them (``make eco-base`` runs ``signoff run signoff/fap.toml --only parasitics``).
 
 The script
