@@ -97,11 +97,12 @@ views-eco: $(ECO_BUILD)/8_eco.gds $(ECO_BUILD)/8_eco.odb
 # SIGN-OFF
 # Both revisions from a clean checkout, then the whole sign-off of each, one after the other since a whole run
 # needs most of the memory, then the project's checks and revision B's equivalence proof. Every step runs, and
-# the target fails at the end if any of them failed.
+# the target fails at the end if any of them failed. SIGNOFF_FLAGS=--release holds both runs to the release bars.
+SIGNOFF_FLAGS ?=
 signoff: flow eco
 	status=0; \
-	signoff run signoff/fap.toml || status=1; \
-	signoff run signoff/fap_eco.toml || status=1; \
+	signoff run signoff/fap.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fap_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/7_final.v CLOCK_DB=$(BUILD)/7_final.odb CLOCK_SPEF=$(BUILD)/7_final.spef || status=1; \
 	$(MAKE) checks-eco || status=1; \
 	$(MAKE) equiv EQUIV_OF=eco || status=1; \
