@@ -22,7 +22,7 @@ FLOW_COMMON := flow/config.tcl flow/libraries.tcl
 comma := ,
 space := $(subst x,,x x)
 
-.PHONY: all synth floorplan scan pdn place flow check-floorplan early equiv ci versions views views-eco signoff FORCE
+.PHONY: all synth floorplan scan pdn place flow check-floorplan early equiv ci versions views views-base views-eco signoff FORCE
 
 all: flow
 
@@ -74,25 +74,37 @@ signoff/fap_power.toml: $(BUILD)/7_final.def flow/power_sources.py
 
 # HAND-OFF VIEWS
 # The timing views come from the functional SDC without its driving cells, which write_timing_model would count
-# into every arc. Revision B's add its own constraints.
+# into every arc. Revision B's add its own constraints. Each corner's SPEF and Liberty come from sign-off's own
+# extraction at that corner: revision A's is the one that the ECO times on, revision B's is run here.
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_PARASITICS_BASE := $(ECO_BUILD)/base/parasitics
+VIEW_PARASITICS_ECO := $(ECO_BUILD)/extraction/parasitics
 define write_views
-	mkdir -p $(2)
+	rm -rf $(2) && mkdir -p $(2)
 	grep -hv set_driving_cell constraints/fap_func.sdc $(3) > $(2)/fap_views.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=$$corner $(ROUTER) flow/views.tcl > $(2)/views_$$corner.log 2>&1 || exit 1; \
+	    cp $(4)/$$corner.spef $(2)/fap_top_$$corner.spef; \
+	    VIEW_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=$$corner VIEW_SPEF=$(2)/fap_top_$$corner.spef \
+	        $(ROUTER) flow/views.tcl > $(2)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	cp $(1).gds $(2)/fap_top.gds
 	cp $(1).v $(2)/fap_top.v
-	cp $(1).spef $(2)/fap_top.spef
 	cp constraints/fap_func.sdc constraints/fap_shift.sdc $(3) $(2)/
 endef
 
-views: $(BUILD)/7_final.gds $(BUILD)/7_final.odb
-	$(call write_views,$(BUILD)/7_final,$(BUILD)/views,)
+views: views-base views-eco
 
-views-eco: $(ECO_BUILD)/8_eco.gds $(ECO_BUILD)/8_eco.odb
-	$(call write_views,$(ECO_BUILD)/8_eco,$(ECO_BUILD)/views,constraints/fap_eco.sdc)
+views-base: $(BUILD)/7_final.gds $(BUILD)/7_final.odb $(SIGNOFF_PARASITICS)
+	$(call write_views,$(BUILD)/7_final,$(BUILD)/views,,$(VIEW_PARASITICS_BASE))
+
+INPUTS_eco_extraction := $(ECO_BUILD)/8_eco.def signoff/fap_eco.toml signoff/fap_common.toml signoff/fap.limits.toml
+$(VIEW_PARASITICS_ECO)/slow_1p08V_125C.spef: $(BUILD)/eco_extraction.inputs
+	@mkdir -p $(ECO_BUILD)/logs
+	signoff run signoff/fap_eco.toml --only parasitics --out $(ECO_BUILD)/extraction > $(ECO_BUILD)/logs/8_extraction.log 2>&1
+	@test -s $@ && test -s $(VIEW_PARASITICS_ECO)/typ_1p20V_25C.spef && test -s $(VIEW_PARASITICS_ECO)/fast_1p32V_m40C.spef
+
+views-eco: $(ECO_BUILD)/8_eco.gds $(ECO_BUILD)/8_eco.odb $(VIEW_PARASITICS_ECO)/slow_1p08V_125C.spef
+	$(call write_views,$(ECO_BUILD)/8_eco,$(ECO_BUILD)/views,constraints/fap_eco.sdc,$(VIEW_PARASITICS_ECO))
 
 # SIGN-OFF
 # Both revisions from a clean checkout, then the whole sign-off of each, one after the other since a whole run
