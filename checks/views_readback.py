@@ -186,24 +186,25 @@ def read_figures(path):
 
 def check_timing(out, tolerance):
     failures = []
-    print(f"{'corner':16s} {'figure':26s} {'Liberty':>8s} {'block':>8s} {'diff':>7s}")
+    print(f"{'corner':16s} {'figure':26s} {'Liberty':>8s} {'netlist':>8s} {'database':>8s}")
     for corner in CORNERS:
-        model = out / f"{corner}_abstract.txt"
-        block = out / f"{corner}_block.txt"
-        if not model.exists() or not block.exists():
-            failures.append(f"{corner}: no figures of the {'abstract' if not model.exists() else 'block'} session")
-            continue
-        try:
-            model_figures = read_figures(model)
-            block_figures = read_figures(block)
-        except Unreadable as error:
-            failures.append(str(error))
+        figures = {}
+        for side in ("abstract", "netlist", "database"):
+            path = out / f"{corner}_{side}.txt"
+            try:
+                if not path.exists():
+                    raise Unreadable(f"{corner}: no figures of the {side} session")
+                figures[side] = read_figures(path)
+            except Unreadable as error:
+                failures.append(str(error))
+        if len(figures) < 3:
             continue
         for name in FIGURES:
-            difference = model_figures[name] - block_figures[name]
-            print(f"{corner:16s} {name:26s} {model_figures[name]:8.3f} {block_figures[name]:8.3f} {difference:+7.3f}")
-            if abs(difference) > tolerance:
-                failures.append(f"{corner} {name}: Liberty {model_figures[name]:.3f} ns, block {block_figures[name]:.3f} ns")
+            block = figures["database"][name]
+            print(f"{corner:16s} {name:26s} {figures['abstract'][name]:8.3f} {figures['netlist'][name]:8.3f} {block:8.3f}")
+            for side, label in (("abstract", "Liberty"), ("netlist", "netlist")):
+                if abs(figures[side][name] - block) > tolerance:
+                    failures.append(f"{corner} {name}: {label} {figures[side][name]:.3f} ns, database {block:.3f} ns")
     return failures
 
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-[ $# -eq 2 ] || { echo "usage: $0 VIEWS_DIR OUT_DIR"; exit 2; }
+[ $# -eq 3 ] || { echo "usage: $0 VIEWS_DIR DATABASE OUT_DIR"; exit 2; }
 views=$1
-out=$2
+database=$2
+out=$3
 python=${PYTHON_EXE:-python3}
 limit=${CHECK_TIMEOUT:-1800}
 corners="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
@@ -19,6 +20,7 @@ for corner in $corners; do files="$files fap_top_$corner.lib fap_top_$corner.spe
 for file in $files; do
     [ -s "$views/$file" ] || { echo "missing: $views/$file"; failed+=("missing $file"); }
 done
+[ -s "$database" ] || { echo "missing: $database"; failed+=("missing database"); }
 
 # PORTS OF NETLIST, ABSTRACT AND TIMING VIEWS
 python3 checks/views_readback.py ports "$views" "$out" || failed+=("ports")
@@ -32,10 +34,10 @@ fi
 
 # ONE SESSION A CORNER AND SIDE
 for corner in $corners; do
-    for side in block abstract; do
+    for side in database netlist abstract; do
         report=$out/${corner}_$side.txt
         READBACK_VIEWS=$views READBACK_CORNER=$corner READBACK_SIDE=$side READBACK_REPORT=$report \
-            READBACK_WRAPPER=$out/wrapper.v timeout "$limit" $ROUTER checks/views_readback.tcl > "$out/${corner}_$side.log" 2>&1
+            READBACK_DATABASE=$database READBACK_WRAPPER=$out/wrapper.v timeout "$limit" $ROUTER checks/views_readback.tcl > "$out/${corner}_$side.log" 2>&1
         status=$?
         grep -hE "^(FAIL|netlist|parasitics|abstract)" "$report" 2> /dev/null
         if [ ! -s "$report" ]; then
@@ -47,7 +49,7 @@ for corner in $corners; do
     done
 done
 
-# LIBERTY AGAINST THE BLOCK
+# LIBERTY AND NETLIST AGAINST THE DATABASE
 python3 checks/views_readback.py timing "$views" "$out" || failed+=("timing")
 
 [ ${#failed[@]} -eq 0 ] || { echo "views read-back: FAIL ($(printf '%s; ' "${failed[@]}" | sed 's/; $//'))"; exit 1; }

@@ -39,12 +39,16 @@ proc port_setup {port} {
 }
 
 # VIEWS
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-foreach master $macro_masters { read_lef [macro_view $master lef {}] }
+if {$side eq "database"} {
+    read_db $::env(READBACK_DATABASE)
+} else {
+    read_lef $platform_dir/lef/sg13g2_tech.lef
+    read_lef $platform_dir/lef/sg13g2_stdcell.lef
+    foreach master $macro_masters { read_lef [macro_view $master lef {}] }
+}
 read_libraries $corner $macro_corner
 
-if {$side eq "block"} {
+if {$side eq "netlist"} {
     # NETLIST AGAINST THE KIT
     read_verilog $views/fap_top.v
     link_design fap_top
@@ -59,7 +63,9 @@ if {$side eq "block"} {
     set macros [llength [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]]
     note "netlist: [llength [$block getInsts]] instances of [dict size $masters] cells, $macros macros"
     if {$macros != 16} { fail "netlist has $macros macros, expected 16" }
+}
 
+if {$side ne "abstract"} {
     # CONSTRAINTS AND PARASITICS
     set ::clock_tree_built 1
     read_sdc $views/fap_views.sdc
