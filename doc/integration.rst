@@ -1,55 +1,253 @@
 Integration notes
 =================
 
-These notes are for the chip integration team. The ports and their behaviour
-are in the interface specification (doc/interface.rst), and the block's
-function, floorplan and clocking are in the specification (doc/plan.rst).
+These notes are for the chip integration team. The block is one flat hard macro of 3,030 by 2,090 µm in IHP
+SG13G2, clocked at 160 MHz. Its ports and their behaviour are in the interface specification (doc/interface.rst),
+and its function, floorplan and clocking in the specification (doc/plan.rst).
 
 Revisions
 ---------
 
-Two revisions ship. Revision B is revision A with 60 ps of hold uncertainty and
-a 0.8 ns transition limit on data nets, made by a script on revision A's routed
-layout. It has the same function, ports, pins, outline, macros, clock tree and
-supply grid, so the SoC can take either in the same place. It adds 326 cells
-(hold cells and buffers), resizes 44 and moves 25 (runs/017-revision-b-eco.rst).
-
-Hand-off views
---------------
-
-``make views`` builds revision A's views from a clean checkout, into
-build/flow/views, and ``make views-eco`` builds revision B's into
-build/revb/views. Revision B's SDC adds constraints/fap_eco.sdc to each mode's own.
+Two revisions ship, and both passed their whole sign-off. Revision B is the one to take for continuous duty
+beside the furnace, since it holds 60 ps of hold uncertainty and 0.8 ns transitions on data nets, where revision
+A holds 40 ps and 1.2 ns. Revision B is a script on revision A's routed layout with no functional change. Its
+function, ports, pins, outline, macros, clock tree and supply grid are those of revision A, so the SoC can take
+either in the same place with the same connections.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - use
+   * - figure (run)
+     - revision A
+     - revision B
+   * - hold uncertainty, data transition limit
+     - 40 ps, 1.2 ns
+     - 60 ps, 0.8 ns
+   * - whole sign-off (018, 019)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup slack, slow, func (018, 019)
+     - +0.157 ns
+     - +0.166 ns
+   * - hold slack, fast / slow, func (018, 019)
+     - +0.031 / +0.207 ns
+     - +0.033 / +0.190 ns
+   * - worst data transition, slow (018, 019)
+     - 1.157 ns
+     - 0.722 ns
+   * - cells added / resized / moved (017)
+     -
+     - 326 / 44 / 25 of 145,691
+   * - nets rerouted (017)
+     -
+     - 817
+   * - cell area (019)
+     - 2,875,091 µm²
+     - 2,877,878 µm²
+
+The 326 added cells are 306 hold cells and 20 buffers. The two abstracts differ only in the antenna figures of
+two port nets that the ECO rerouted, res_data[8] and scan_en (run 020).
+
+Hand-off views
+--------------
+
+``make views`` builds both revisions' views, each into a folder of its own, and ``make views-base`` or
+``make views-eco`` builds one of them. Each corner's SPEF is sign-off's own extraction of that revision at that
+corner, and each corner's Liberty is written from it, in a session with that corner alone and from the
+functional SDC without its driving cells. Revision B's SDC adds constraints/fap_eco.sdc to each mode's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - views
+     - build/flow/views
+     - build/revb/views
+   * - routed database
+     - build/flow/7_final.odb
+     - build/revb/8_eco.odb
    * - GDS
-     - the block's layout, with the kit's cells and macros as references
-   * - LEF
-     - abstract with pins and obstructions on Metal1 to Metal5 and TopMetal1
-   * - Liberty
-     - timing views at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, each
-       written in a session with that corner alone
-   * - netlist
-     - the final Verilog netlist, scan stitched
-   * - SPEF
-     - parasitics of the final layout at each corner
-   * - SDC
-     - the constraints of the func and shift modes
+     - build/flow/7_final.gds
+     - build/revb/8_eco.gds
+   * - sign-off report
+     - build/signoff/fap/report.json
+     - build/signoff/fap_eco/report.json
+
+.. list-table::
+   :header-rows: 1
+
+   * - file of a views folder
+     - contents
+   * - fap_top.gds
+     - the layout, with the kit's cells and macros as references
+   * - fap_top.lef
+     - abstract with pins, and obstructions on Metal1 to Metal5 and TopMetal1
+   * - fap_top_CORNER.lib
+     - timing view at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+   * - fap_top_CORNER.spef
+     - parasitics of the routed layout at the same corners
+   * - fap_top.v
+     - the routed netlist, scan stitched
+   * - fap_func.sdc, fap_shift.sdc
+     - the constraints of the func and shift modes, with fap_eco.sdc after each in revision B
+   * - fap_views.sdc
+     - the functional constraints that the timing views were written from
+
+checks/views_readback.sh reads one views folder back as the chip would. It reads the abstract and each Liberty
+with the kit's LEFs, links the netlist against the kit's cells and macros and reads each corner's SPEF onto it,
+links a wrapper around fap_top against the abstract, compares the GDS top cell with the abstract's size, and
+times the results port from the Liberty, the netlist and the database. Both revisions' views passed it (run 020).
+
+Pins
+----
+
+Every signal pin sits on the die edge, and the pins are the same in both revisions (frozen, run 019). Positions
+are the pins' placed locations along the edge in revision A's routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - span (µm)
+     - pitch (µm)
+   * - west
+     - pix_data[23:0], pix_eol, pix_sol, pix_valid
+     - Metal3
+     - y = 1,014.30 to 1,079.82
+     - 2.52
+   * - east
+     - res_data[31:0], res_eol, res_ready, res_valid
+     - Metal3
+     - y = 1,004.22 to 1,089.90
+     - 2.52
+   * - south
+     - scan_in[i] and scan_out[i] in pairs for chains 0 to 7, then aclken, rst_n, clk, aresetn and scan_en,
+       then the pairs of chains 8 to 15
+     - Metal2
+     - x = 1,968.00 to 2,106.24, clk at 2,037.12
+     - 3.84
+   * - south
+     - s_axi_* in name order, then irq
+     - Metal2
+     - x = 2,199.84 to 2,660.64
+     - 3.84
+   * - all, north to south
+     - VDD and VSS, 40 straps of 4 µm each
+     - TopMetal1
+     - VDD x = 66.78 to 3,015.18, VSS x = 28.98 to 2,977.38
+     - 75.6 each
+
+The block leaves TopMetal2 free for the SoC.
 
 Clocks and resets
 -----------------
 
-- ``clk`` enters at the south edge at x = 2,037 µm, where the block's tree is
-  rooted. The SoC's tree should deliver it with the latency that the timing
-  views state.
-- ``aclken`` must be high in each clk cycle that ends on a rising edge of the
-  SoC's AXI clock. The SoC's AXI clock itself does not enter the block.
-- ``rst_n`` and ``aresetn`` are sampled by two flops each, for assertion and
-  release. clk must run while either is low, for at least three cycles.
+``clk`` enters at the south edge at x = 2,037.12 µm, where the block's tree is rooted. The port budgets and the
+timing views count from the mean arrival at the block's registers, so the SoC's tree should reach the clk pin
+the mean insertion delay ahead of the registers that talk to the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - insertion delay from the clk pin
+     - slow
+     - fast
+   * - clk registers, min / mean / max
+     - 1.539 / 1.635 / 1.793 ns
+     - 0.703 / 0.747 / 0.838 ns
+   * - aclk registers, mean
+     - 1.737 ns
+     - 0.783 ns
+
+These are the clock report's figures (checks/clock_report.tcl) on revision A's layout of run 014, which run 018
+rebuilt byte-identical. Revision B adds nothing to the tree, and its clock report gave 0.254 ns of clk skew and
+macro clocks 0.308 to 0.447 ns ahead of the registers at slow (run 019).
+
+- ``aclken`` must be high in each clk cycle that ends on a rising edge of the SoC's AXI clock, and low in the
+  others. It gates clk into aclk inside the block, and the SoC's AXI clock itself does not enter it.
+- ``rst_n`` resets the core and ``aresetn`` the AXI slave and registers. Each is asserted low and sampled by two
+  flops on its own clock for assertion and release, so the block enters and leaves reset right after the second
+  edge that sees the new level. clk must run while either is low, for at least three cycles. Either may be
+  asserted alone, with the outcomes that the interface specification gives.
+
+Timing budgets
+--------------
+
+The port budgets are the specification's limits (signoff/fap.limits.toml), and they hold for both revisions.
+They are counted from the mean clock arrival at the block's registers, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max
+     - output delay, max
+   * - pix_*
+     - clk
+     - 2.8 ns
+     -
+   * - res_ready / res_data, res_valid, res_eol
+     - clk
+     - 4.06 ns
+     - 4.06 ns
+   * - s_axi_*, irq
+     - aclk
+     - 6.25 ns
+     - 6.25 ns
+   * - aclken
+     - clk
+     - 3.125 ns
+     -
+   * - scan_en, scan_in / scan_out, func
+     - clk
+     - 3.125 ns
+     - 3.125 ns
+   * - scan_en, scan_in / scan_out, shift at 40 ns
+     - clk
+     - 20 ns
+     - 20 ns
+   * - rst_n, aresetn
+     - none
+     - 6.25 ns to the first synchronizer flop, no hold check
+     -
+
+The classifier takes res_data straight into its threshold compare, so the block drives it from a register at
+the east edge.
+
+Timing views at the results port
+--------------------------------
+
+The Liberty's delay arcs leave out the block's 5% OCV derate, while its setup arcs include it. The chip
+must therefore derate the block's delay arcs by its own 5%, as it does its own cells, and add its setup
+uncertainty to the setup arcs. Read without the derate, the slow clock-to-output at res_data is 2.862 ns in
+place of 3.006 ns. Note also that the views leave out exceptions with -through or -to, which here are only the
+two-cycle macro reads inside the block.
+
+The read-back timed the results port with the chip's view of the block (Liberty, 5% derate, 190 ps setup
+uncertainty, 20 fF on each output, ideal clk edge) and with the block's own database and SPEF. The two agreed
+within 1 ps at every corner of both revisions (run 020). Clock-to-output is counted from the clk pin, and setup
+at res_ready is the time that res_ready must arrive at its pin ahead of a clk edge there, uncertainty included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 020)
+     - revision A, slow / typ / fast
+     - revision B, slow / typ / fast
+   * - clock-to-output, res_data (worst bit)
+     - 3.006 / 1.911 / 1.278 ns
+     - 3.008 / 1.911 / 1.278 ns
+   * - clock-to-output, res_valid
+     - 2.675 / 1.755 / 1.218 ns
+     - 2.673 / 1.753 / 1.217 ns
+   * - setup at res_ready
+     - -0.478 / -0.318 / -0.206 ns
+     - -0.474 / -0.315 / -0.204 ns
 
 Line timing
 -----------
@@ -128,39 +326,31 @@ that ends before a pause. Seeds 1 to 10 of that run lost 11 to 91 words at
 that line end, and seed 5 lost the line from its 46th word, in the burst of
 window 0.
 
-Timing budgets
---------------
-
-The port budgets are the specification's limits (signoff/fap.limits.toml),
-counted from the mean clock arrival at the block's registers: 2.8 ns of input
-delay on pix_*, 4.06 ns on res_* in and out, 6.25 ns on the AXI ports and irq
-against aclk, 3.125 ns on aclken and 20 ns on the scan ports in shift. The
-classifier takes res_data straight into its threshold compare, so the block
-drives it from a register at the east edge.
-
 Power
 -----
 
-The block's supply pins are the TopMetal1 straps, 4 µm wide every 75.6 µm,
-north-south. The SoC joins them from TopMetal2, which the block leaves free.
-The static IR limit of 3% a rail is the SoC's total. The block takes 2% of it
-(21.6 mV at 1.08 V), measured with feed points at the crossings of an assumed
-SoC TopMetal2 pattern of straps every 151.2 µm east-west, and the SoC's grid
-keeps the other 1%.
+The block's supply pins are its TopMetal1 straps (Pins), which the SoC joins from TopMetal2. The static IR
+limit of 3% a rail is the SoC's total, and the block takes 2% of it (21.6 mV at 1.08 V). Sign-off measured
+0.068% on VDD and 0.058% on VSS in both revisions (runs 018 and 019), with feed points where an assumed SoC
+TopMetal2 pattern of straps every 151.2 µm east-west crosses the block's straps. These are 560 points on VDD at
+y = 75.6 to 2,041.2 µm and 520 on VSS at y = 151.2 to 1,965.6 µm (signoff/fap_power.toml, generated by
+flow/power_sources.py). The figures hold for that pattern only, and a sparser SoC grid raises the block's drop. The sustained workload drew
+135.2 mW (runs 018 and 019).
 
 Scan
 ----
 
-16 chains run on clk, from scan_in[i] to scan_out[i], stitched by placement,
-with 1,568 or 1,569 flops each. scan_en selects shift and must be low in
-operation. The four reset synchronizer flops are not on a chain.
+16 chains run on clk, from scan_in[i] to scan_out[i], stitched by placement, with 1,568 or 1,569 flops each
+(25,095 in all, scan flush of run 019). scan_en selects shift, at 25 MHz (40 ns), and must be low in operation.
+The four reset synchronizer flops are not on a chain. Setup in shift had 5.938 ns of slack in both revisions
+(runs 018 and 019).
 
 Fill and rule checks
 --------------------
 
-The GDS carries the kit's filler cells in every free row site but no metal or
-active fill, so the kit's density rules were not run on it. We leave fill to
-chip integration, where it is drawn over the whole die at once. The block's
-sign-off ran the kit's main DRC deck clean on both revisions. Its extra rule set
-ran on revision A alone, in a run of its own that took 85 minutes, and found no
-marker.
+The GDS carries the kit's filler cells in every free row site but no metal or active fill, so the kit's density
+rules were not run on it. We leave fill to chip integration, where it is drawn over the whole die at once, and
+the chip's density run must cover the block's area. The block's sign-off ran the kit's main DRC deck clean on
+both revisions. Its extra rule set ran on revision A alone, in a run of its own that took 85 minutes, and found
+no marker (run 015). On revision B it was not run, so the chip's own run of the extra rules covers the 817
+rerouted nets and 326 added cells for the first time.
