@@ -6,7 +6,6 @@ set corner $::env(READBACK_CORNER)
 set side $::env(READBACK_SIDE)
 set report [open $::env(READBACK_REPORT) w]
 set macro_corner [expr {$corner eq $fast_corner ? $fast_macro_corner : $corner}]
-set period 6.25
 set failures 0
 
 proc note {text} {
@@ -35,7 +34,8 @@ proc port_setup {port} {
     set path [find_timing_paths -from [get_ports $port] -path_delay max -sort_by_slack]
     if {![llength $path]} { fail "no timed path from $port"; return {} }
     set arrival [get_property [lindex [get_property $path points] 0] arrival]
-    return [expr {$::period - [get_property $path slack] - $arrival}]
+    set period [get_property [get_clocks clk] period]
+    return [expr {$period - [get_property $path slack] - $arrival}]
 }
 
 # VIEWS
@@ -114,7 +114,7 @@ if {$side ne "abstract"} {
 
     # Only what reaches the results port: the clock, the specification's 5% OCV and that port's budgets. The model's
     # delay arcs leave the derates to the chip, while its checks hold them.
-    create_clock -name clk -period $period [get_ports clk]
+    create_clock -name clk -period 6.25 [get_ports clk]
     set_clock_uncertainty -setup 0.19 [all_clocks]
     set_timing_derate -early 0.95 -cell_delay
     set_timing_derate -late 1.05 -cell_delay
