@@ -108,8 +108,9 @@ views-eco: $(ECO_BUILD)/8_eco.gds $(ECO_BUILD)/8_eco.odb $(VIEW_PARASITICS_ECO)/
 
 # SIGN-OFF
 # Both revisions from a clean checkout, then the whole sign-off of each, one after the other since a whole run
-# needs most of the memory, then the project's checks and revision B's equivalence proof. Every step runs, and
-# the target fails at the end if any of them failed. SIGNOFF_FLAGS=--release holds both runs to the release bars.
+# needs most of the memory, then the project's checks, revision B's equivalence proof and both revisions' views,
+# read back. Every step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--release holds
+# both runs to the release bars.
 SIGNOFF_FLAGS ?=
 signoff: flow eco
 	status=0; \
@@ -118,6 +119,8 @@ signoff: flow eco
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/7_final.v CLOCK_DB=$(BUILD)/7_final.odb CLOCK_SPEF=$(BUILD)/7_final.spef || status=1; \
 	$(MAKE) checks-eco || status=1; \
 	$(MAKE) equiv EQUIV_OF=eco || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
 
 flow: gds

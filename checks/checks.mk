@@ -16,11 +16,11 @@ ROUTED_SPEF ?= $(BUILD)/7_final.spef
 HOLD_DEF ?= $(BUILD)/7_final.def
 HOLD_BEFORE ?=
 
-.PHONY: checks checks-bad check-flow check-flow-bad check-assertions check-assertions-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density check-grid checks-eco check-flow-eco \
-        check-flow-eco-bad check-grid-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
+.PHONY: checks checks-bad check-flow check-flow-bad check-assertions check-assertions-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density check-grid checks-eco check-flow-eco check-views \
+        check-views-bad check-flow-eco-bad check-grid-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
 
 checks: check-assertions check-flow check-scan check-reset check-clock check-hold-area check-eco-forecast check-density
-checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad check-grid-bad check-flow-eco-bad
+checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad check-grid-bad check-flow-eco-bad check-views-bad
 
 check-clock check-eco-forecast check-clock-bad: THREADS = 4
 
@@ -107,6 +107,21 @@ check-flow-eco-bad:
 	    python3 checks/flow_result.py --reports tests/cases/flow_result_eco_bad --stage 8_eco --name fap_eco \
 	    --pending tests/cases/flow_result_eco_bad/pending --most cells_added_resized=$(ECO_CELLS_CHANGED) \
 	    --most cells_moved=$(ECO_CELLS_MOVED)
+
+# HAND-OFF VIEWS READ BACK
+# Each revision's views folder, read back against its own routed database, after make views.
+check-views check-views-bad: THREADS = 4
+check-views:
+	ROUTER="$(ROUTER)" PYTHON_EXE="$(PYTHON_EXE)" checks/views_readback.sh $(BUILD)/views $(BUILD)/7_final.odb $(CHECKS)/views
+	ROUTER="$(ROUTER)" PYTHON_EXE="$(PYTHON_EXE)" checks/views_readback.sh $(ECO_BUILD)/views $(ECO_BUILD)/8_eco.odb \
+	    $(CHECKS)/views_eco
+
+check-views-bad:
+	checks/expect_failure.sh tests/cases/views_readback_bad/expected.txt -- \
+	    env ROUTER="$(ROUTER)" PYTHON_EXE="$(PYTHON_EXE)" checks/views_readback.sh tests/cases/views_readback_bad \
+	    tests/cases/views_readback_bad/fap_top.odb $(CHECKS)/views_bad
+	checks/expect_failure.sh tests/cases/views_readback_bad/expected_timing.txt -- \
+	    python3 checks/views_readback.py timing tests/cases/views_readback_bad tests/cases/views_readback_bad/figures
 
 # ROUTED LAYOUT AGAINST THE CLOSURE TARGETS
 check-flow:
