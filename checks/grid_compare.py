@@ -26,28 +26,20 @@ def sections(path):
             if words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
                 continue
-            if section is None:
-                continue
-            if words[0] == "-":
-                name = words[1]
-                net = name if section == "SPECIALNETS" else None
-                if section == "PINS":
+            if section == "PINS":
+                if words[0] == "-":
                     match = re.search(r"\+ NET (\S+)", line)
                     net = match.group(1) if match else None
-                    if net in pins:
-                        pins[net].add(" ".join(words))
-                    net = ("pin", net)
-                continue
-            if isinstance(net, tuple):
-                if net[1] in pins:
-                    pins[net[1]].add(" ".join(words))
-                continue
-            if net in shapes:
-                # Connection lists change with the fill cells; only the drawn shapes are compared.
-                text = " ".join(words)
-                text = re.sub(r"^\+ (ROUTED|FIXED|COVER|SHIELD)\b", "NEW", text)
-                if text.startswith("NEW"):
-                    shapes[net].add(text.rstrip(" ;"))
+                if net in pins:
+                    pins[net].add(" ".join(words))
+            elif section == "SPECIALNETS":
+                if words[0] == "-":
+                    net = words[1]
+                elif net in shapes:
+                    # Connection lists change with the fill cells; only the drawn shapes are compared.
+                    text = re.sub(r"^\+ (ROUTED|FIXED|COVER|SHIELD)\b", "NEW", " ".join(words))
+                    if text.startswith("NEW"):
+                        shapes[net].add(text.rstrip(" ;"))
     return shapes, pins
 
 
