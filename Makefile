@@ -99,9 +99,7 @@ views-base: $(BUILD)/7_final.gds $(BUILD)/7_final.odb $(SIGNOFF_PARASITICS)
 
 INPUTS_eco_extraction := $(ECO_BUILD)/8_eco.def signoff/fap_eco.toml signoff/fap_common.toml signoff/fap.limits.toml
 $(VIEW_PARASITICS_ECO)/slow_1p08V_125C.spef: $(BUILD)/eco_extraction.inputs
-	@mkdir -p $(ECO_BUILD)/logs
-	signoff run signoff/fap_eco.toml --only parasitics --out $(ECO_BUILD)/extraction > $(ECO_BUILD)/logs/8_extraction.log 2>&1
-	@test -s $@ && test -s $(VIEW_PARASITICS_ECO)/typ_1p20V_25C.spef && test -s $(VIEW_PARASITICS_ECO)/fast_1p32V_m40C.spef
+	$(call signoff_extraction,signoff/fap_eco.toml,$(ECO_BUILD)/extraction,$(ECO_BUILD)/logs/8_extraction.log)
 
 views-eco: $(ECO_BUILD)/8_eco.gds $(ECO_BUILD)/8_eco.odb $(VIEW_PARASITICS_ECO)/slow_1p08V_125C.spef
 	$(call write_views,$(ECO_BUILD)/8_eco,$(ECO_BUILD)/views,constraints/fap_eco.sdc,$(VIEW_PARASITICS_ECO))
