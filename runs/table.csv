@@ -17,3 +17,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 019-revision-b-signoff,signoff,0.166,0.000,0.033,0,0,2877878
 021-release-1.0,signoff release A,0.157,0.000,0.031,0,0,2875091
 021-release-1.0,signoff release B,0.166,0.000,0.033,0,0,2877878
+022-eco-change-goal,signoff goals B,,,,,,

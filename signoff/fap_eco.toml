@@ -24,13 +24,11 @@ start = "build/flow/7_final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "revision B is a script on revision A's routed layout, with no functional change; its clock tree, pins and outline stay as they are"
 
-# Revision A has 145,691 instances besides its 188,151 fill cells: 3% of them is 4,370 and 2% is 2,913.
+# Revision A has 145,691 instances besides its 188,151 fill cells. The specification allows 3% of them (4,370)
+# added or resized together, and 2% (2,913) moved.
 [[goal]]
-figure = "cells_added"
-max = 4370
-
-[[goal]]
-figure = "cells_resized"
+figure = "cells_added_resized"
+value = "cells_added + cells_resized"
 max = 4370
 
 [[goal]]
