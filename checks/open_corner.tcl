@@ -5,6 +5,7 @@ set database $::env(CHECK_DB)
 set corner $::env(CHECK_CORNER)
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/fap_func.sdc"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set spef [string map [list @CORNER@ $corner] $spef]
 
 # DESIGN
 if {[file extension $database] eq ".def"} {

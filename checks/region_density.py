@@ -18,9 +18,10 @@ def overlap(low_a, high_a, low_b, high_b):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--config", default="flow/config.tcl")
+    parser.add_argument("--config", action="append", help="settings file; a later one overrides")
     args = parser.parse_args()
-    for path in (args.def_path, args.config, getattr(args, "before", None)):
+    args.config = args.config or ["flow/config.tcl"]
+    for path in (args.def_path, *args.config):
         if path and not os.path.isfile(path):
             print(f"region density: FAIL (no file {path})")
             return 1

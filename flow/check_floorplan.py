@@ -15,13 +15,15 @@ PLAIN_FLOP = re.compile(r"sg13g2_dfrbpq?_\d")
 FILL = re.compile(r"sg13g2_(fill|decap)_")
 
 
-def read_config(path):
+def read_config(paths):
+    """Settings of one file or of several, a later file overriding an earlier one."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
-            if match and "$" not in match.group(2):
-                settings[match.group(1)] = match.group(2).strip("{}")
+    for path in [paths] if isinstance(paths, str) else paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
+                if match and "$" not in match.group(2):
+                    settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -352,7 +354,7 @@ def net_of_port(design, port):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append", help="settings file; a later one overrides")
     args = parser.parse_args()
 
     settings = read_config(args.config)

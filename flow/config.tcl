@@ -1,8 +1,11 @@
 # Settings of the layout flow, by stage. Plain "set NAME VALUE" lines only, since the floorplan check reads them too.
+# A derivative layout names a second file of the same kind in FLOW_DERIVATIVE, read last, with the figures in
+# which it differs.
 
 # DESIGN
 set top fap_top
 set lane_count 2
+set flow_sdc {constraints/fap_func.sdc}
 
 # LIBRARIES
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -22,6 +25,7 @@ set delay_line_start 285.0
 set window_channel 80.0
 set macro_pair_gap 3.78
 set spectrum_start 1417.0
+set results_channel 0
 set channel_blockage_below 100.0
 set pin_layer_south Metal2
 set pin_layer_side Metal3
@@ -45,12 +49,24 @@ set supply_pin_pitch 75.6
 set scan_chain_count 16
 set scan_flop_map {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
+# CLOCK TREE
+set clock_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set macro_clock_relead 0
+
 # PLACEMENT
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 set place_density 0.66
 set place_seed 1
 
+# WIRES
+# platform: the platform's wire values and extraction rules; calibrated: flow/rc_calibrated.tcl
+set wire_model platform
+
 # ROUTING
 set route_layer_min Metal2
 set route_layer_max Metal5
 set route_supply_layer_max TopMetal1
+
+# DERIVATIVE
+if {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) ne ""} { source $::env(FLOW_DERIVATIVE) }

@@ -12,7 +12,7 @@ proc open_clocked_stage {db} {
     read_db $db
     read_corners
     set ::clock_tree_built 1
-    read_sdc constraints/fap_func.sdc
+    read_constraints
     set_propagated_clock [all_clocks]
     set_wire_values
 }

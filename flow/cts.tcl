@@ -7,7 +7,7 @@ file mkdir $reports
 
 read_db $build/4_place.odb
 read_corners
-read_sdc constraints/fap_func.sdc
+read_constraints
 set_wire_values
 set_dont_use $repair_dont_use
 set block [ord::get_db_block]
@@ -36,15 +36,14 @@ foreach inst [$block getInsts] {
 # Clusters of eight keep the kit's fanout limit at the leaves; the tree's own levels follow set_max_fanout.
 # CTS_ARGS comes from the tools' make include and must be set, even if empty: without its bound on skew the
 # router's tree builder spent 950 ps of skew on data paths.
-set cts_cluster_size 8
-set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -root_buf sg13g2_buf_16 -buf_list $tree_buffers \
+source flow/macro_clock.tcl
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
     {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
 
 # PORT BUDGETS AGAINST THE TREE
 set ::clock_tree_built 1
-read_sdc constraints/fap_func.sdc
+read_constraints
 set_propagated_clock [all_clocks]
 
 # EARLY MACRO CLOCK
@@ -52,86 +51,6 @@ set_propagated_clock [all_clocks]
 # about macro_clock_lead ahead of the mean register arrival at the slow corner. The first choice guesses the buffer
 # and wire delay, and later passes correct each macro by what the last one measured. A tree net is ungated when
 # the way back to the clk port passes no clock gate; nets at the fanout limit are passed over.
-proc slow_arrival {pin} {
-    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clk arrival at [get_full_name $pin]" }
-    expr {($early + $late) / 2}
-}
-proc ungated {inst} {
-    while {1} {
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return 0 }
-        set net [[$inst findITerm A] getNet]
-        if {[$net getName] eq "clk"} { return 1 }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return 0 }
-        set inst [$driver getInst]
-    }
-}
-# The tree nets in order of how near they bring a pin at (x, y) to the target arrival, nearer nets first on a tie
-proc rank_tree_nets {candidates x y target} {
-    set ranked {}
-    foreach candidate $candidates {
-        lassign $candidate net arrival net_x net_y
-        if {[llength [$net getITerms]] > $::cts_cluster_size} continue
-        set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
-        set expected [expr {$arrival + $::macro_buffer_delay + $::macro_wire_delay_per_um * $distance}]
-        lappend ranked [list [expr {abs($expected - $target) + 0.0002 * $distance}] $net $expected]
-    }
-    if {![llength $ranked]} { error "no tree net left for a macro clock" }
-    lmap entry [lsort -real -index 0 $ranked] { lrange $entry 1 2 }
-}
-
-proc tree_nets {} {
-    set candidates {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clkbuf_* [$inst getName]] || ![ungated $inst]} continue
-        set output [$inst findITerm X]
-        lassign [$output getAvgXY] found x y
-        lappend candidates [list [$output getNet] [slow_arrival [get_pins [$inst getName]/X]] $x $y]
-    }
-    return $candidates
-}
-
-# A macro whose lead is off by more than macro_clock_tolerance tries the few tree nets that the error of the last
-# choice points to, as measured, and keeps the best. Its buffer is dont_touch in between.
-proc correct_macro_clocks {} {
-    set mean [mean_clock_arrival clk slow]
-    set candidates [tree_nets]
-    dict for {name entry} $::macro_buffers {
-        lassign $entry buffer expected x y
-        set pin [get_pins [[lindex [dict get $::by_macro $name] 0] getName]]
-        set arrival [slow_arrival $pin]
-        set best_error [expr {abs($mean - $arrival - $::macro_clock_lead)}]
-        if {$best_error < $::macro_clock_tolerance} continue
-        set best [list [[$buffer findITerm A] getNet] $expected]
-        set target [expr {$mean - $::macro_clock_lead - ($arrival - $expected)}]
-        set cell [get_cells [$buffer getName]]
-        unset_dont_touch $cell
-        set input [$buffer findITerm A]
-        foreach choice [lrange [rank_tree_nets $candidates $x $y $target] 0 3] {
-            $input disconnect
-            $input connect [lindex $choice 0]
-            estimate_parasitics -placement
-            set error [expr {abs($mean - [slow_arrival $pin] - $::macro_clock_lead)}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best $choice
-            }
-        }
-        $input disconnect
-        $input connect [lindex $best 0]
-        set_dont_touch $cell
-        dict set ::macro_buffers $name [list $buffer [lindex $best 1] $x $y]
-        puts [format "macro clock: %s on %s, off the lead by %.3f ns" $name [[lindex $best 0] getName] $best_error]
-    }
-    estimate_parasitics -placement
-}
-
-set macro_clock_lead 0.4
-set macro_clock_tolerance 0.04
-set macro_buffer_delay 0.15
-set macro_wire_delay_per_um 0.0002
-set macro_clock_buffer sg13g2_buf_8
 set target [expr {[mean_clock_arrival clk slow] - $macro_clock_lead}]
 set candidates [tree_nets]
 

@@ -22,9 +22,7 @@ proc fill_and_write {build reports stage} {
     write_verilog -remove_cells $::fill_cells $build/$stage.v
 
     # EXTRACTED TIMING
-    extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
-    write_spef $build/$stage.spef
-    read_spef $build/$stage.spef
+    extract_routed $build $stage
 }
 
 proc routed_reports {reports stage} {

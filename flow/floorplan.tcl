@@ -123,19 +123,26 @@ place_at $lower $spectrum_start [expr {$centre - $macro_pair_gap / 2.0 - [height
 place_at [dict get $macros spectrum_0] $spectrum_start [expr {[top_of $lower] + $macro_pair_gap}] MX 0
 
 # The back end's eight memories stand in four back-to-back pairs east of the lanes, from north to south phase
-# bank 0, phase bank 1, reference and gain, with equal logic channels between them and the die edges.
+# bank 0, phase bank 1, reference and gain, with logic channels between them and the die edges. The channels are
+# equal, unless results_channel sets the middle one, in front of the results pins, and the others share the rest.
 set phase [by_name [dict get $macros phase]]
 set pairs [list [lrange $phase 0 1] [lrange $phase 2 3] [by_name [dict get $macros reference]] [by_name [dict get $macros gain]]]
 set pair_height [expr {2 * [height_of [lindex $phase 0]] + $macro_pair_gap}]
 set pair_width [width_of [lindex $phase 0]]
-set channel [expr {($core_top - $core_bottom - 4 * $pair_height) / 5.0}]
+if {$results_channel > 0} {
+    set channel [expr {($core_top - $core_bottom - 4 * $pair_height - $results_channel) / 4.0}]
+    set channels [list $channel $channel $results_channel $channel]
+} else {
+    set channel [expr {($core_top - $core_bottom - 4 * $pair_height) / 5.0}]
+    set channels [list $channel $channel $channel $channel]
+}
 set x [expr {$lane_width + ($core_right - $lane_width - $pair_width) / 2.0}]
-set y [expr {$core_top - $channel - $pair_height}]
-foreach pair $pairs {
+set y $core_top
+foreach pair $pairs above $channels {
+    set y [expr {$y - $above - $pair_height}]
     lassign $pair upper lower
     place_at $lower $x $y R0
     place_at $upper $x [expr {[top_of $lower] + $macro_pair_gap}] MX 0
-    set y [expr {$y - $channel - $pair_height}]
 }
 
 # ROWS

@@ -17,8 +17,30 @@ proc read_layout_views {} {
     foreach master $::macro_masters { read_lef [macro_view $master lef {}] }
 }
 
-# Wire values of the platform, and the routing layers that signals may take
+# Constraints of the functional mode, in the order of the settings
+proc read_constraints {} {
+    foreach file $::flow_sdc { read_sdc $file }
+}
+
+# Wire values for estimates, and the routing layers that signals may take
 proc set_wire_values {} {
+    if {$::wire_model eq "calibrated"} {
+        source flow/rc_calibrated.tcl
+        set_calibrated_wire_values
+        return
+    }
     source $::platform_dir/setRC.tcl
     set_routing_layers -signal $::route_layer_min-$::route_layer_max
+}
+
+# Extraction of the routed wires into PREFIX.spef, or one file a corner where the wire values are calibrated
+proc extract_routed {build stage} {
+    if {$::wire_model eq "calibrated"} {
+        source flow/rc_calibrated.tcl
+        extract_calibrated $build $stage
+        return
+    }
+    extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+    write_spef $build/$stage.spef
+    read_spef $build/$stage.spef
 }

@@ -6,7 +6,7 @@ file mkdir $reports
 
 read_db $build/3_pdn.odb
 read_libraries $slow_corner $slow_corner
-read_sdc constraints/fap_func.sdc
+read_constraints
 set_wire_values
 
 # Repair keeps to the cells that synthesis may use: no clock gate without a test enable, and none of the cells

@@ -13,9 +13,7 @@ set block [ord::get_db_block]
 # EXTRACTED WIRES
 # Detailed routing can detour a net that its global route took straight, so the routed wires are extracted and
 # every slew and load is judged on them. scan_en is freed, since its tree switches in shift mode.
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build/6_repair_before.spef
-read_spef $build/6_repair_before.spef
+extract_routed $build 6_repair_before
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators > $reports/6_repair_before.txt
 
@@ -32,5 +30,26 @@ check_placement -verbose
 puts "repair: [destroy_changed_wires $before] nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $reports/6_repair_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $route_layer_max
+
+# MACRO CLOCK LEADS
+# Where the settings ask for it, macros whose clock left its lead on the routed wires are joined to another tree
+# net, and the nets that changed are routed again. A second round corrects the first by the wires it made.
+if {$macro_clock_relead} {
+    source flow/macro_clock.tcl
+    for {set round 0} {$round < 2} {incr round} {
+        extract_routed $build 6_repair_clock
+        set releaded [relead_macro_clocks]
+        puts "repair: round $round, [llength $releaded] clock nets rerouted"
+        if {![llength $releaded]} break
+        global_route -start_incremental
+        foreach net $releaded {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $reports/6_repair_drc.rpt -bottom_routing_layer Metal1 \
+            -top_routing_layer $route_layer_max
+    }
+}
 
 write_db $build/6_repair.odb
