@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--stage", default="7_final", help="file prefix of the stage's reports")
     parser.add_argument("--name", default="fap", help="sign-off configuration whose pending rows count")
+    parser.add_argument("--electrical", help="slew report to read in place of the stage's own")
     parser.add_argument("--most", action="append", default=[], metavar="FIGURE=VALUE",
                         help="a summary figure that may not exceed VALUE")
     args = parser.parse_args()
@@ -70,6 +71,8 @@ def main():
                                (f"{args.stage}_antenna.rpt", f"{args.name}:antenna", r"\S"),
                                (f"{args.stage}_electrical.txt", f"{args.name}:electrical", None)):
         path = os.path.join(args.reports, name)
+        if pattern is None and args.electrical:
+            path = args.electrical
         if not os.path.exists(path):
             print(f"FAIL: {path} is missing")
             return 1
