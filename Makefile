@@ -8,6 +8,8 @@ SHELL := /bin/bash
 TOP := fap_top
 BUILD := build/flow
 ECO_BUILD := build/revb
+COMPACT_BUILD := build/compact
+COMPACT_SETTINGS := flow/compact.tcl
 LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 NETLIST ?= $(BUILD)/synth/synth.v
@@ -18,22 +20,27 @@ export FLOW_BUILD := $(BUILD)
 export ECO_BUILD
 export FLOW_NETLIST := $(NETLIST)
 
-FLOW_COMMON := flow/config.tcl flow/libraries.tcl
+# A derivative layout names its settings file, read after flow/config.tcl, and the further files its stages read.
+export FLOW_DERIVATIVE ?=
+DERIVATIVE_INPUTS ?=
+FLOW_COMMON := flow/config.tcl flow/libraries.tcl $(FLOW_DERIVATIVE) $(DERIVATIVE_INPUTS)
+FLOW_SETTINGS := flow/config.tcl $(FLOW_DERIVATIVE)
 comma := ,
 space := $(subst x,,x x)
 
-.PHONY: all synth floorplan scan pdn place flow check-floorplan early equiv ci versions views views-base views-eco signoff FORCE
+.PHONY: all synth floorplan scan pdn place flow compact check-floorplan check-floorplan-compact early early-compact equiv ci \
+        versions views views-base views-eco views-compact signoff extra-drc FORCE
 
 all: flow
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that holds the checksums of its inputs. The stamp is rewritten only when they
-# change, so a stage runs again on a change of content, never on a date alone.
+# change, so a stage runs again on a change of content, never on a date alone. Each make writes its own
+# temporary file, since CI runs two flows side by side that share the synthesis stamp.
 .SECONDEXPANSION:
 $(BUILD)/%.inputs: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(INPUTS_$*)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(sort $(INPUTS_$*)) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # SYNTHESIS
 INPUTS_synth := $(RTL) tools/synth.tcl tools/tools.mk constraints/fap_func.sdc
@@ -66,10 +73,14 @@ place: $(BUILD)/4_place.odb
 
 include flow/stages.mk
 include flow/eco.mk
+include flow/calibration.mk
 
 # SIGN-OFF FEED POINTS
 # Generated from the final DEF and committed, since the sign-off configuration includes it.
 signoff/fap_power.toml: $(BUILD)/7_final.def flow/power_sources.py
+	python3 flow/power_sources.py --def $< --out $@
+
+signoff/fap_compact_power.toml: $(COMPACT_BUILD)/7_final.def flow/power_sources.py
 	python3 flow/power_sources.py --def $< --out $@
 
 # HAND-OFF VIEWS
@@ -92,7 +103,7 @@ define write_views
 	cp constraints/fap_func.sdc constraints/fap_shift.sdc $(3) $(2)/
 endef
 
-views: views-base views-eco
+views: views-base views-eco views-compact
 
 views-base: $(BUILD)/7_final.gds $(BUILD)/7_final.odb $(SIGNOFF_PARASITICS)
 	$(call write_views,$(BUILD)/7_final,$(BUILD)/views,,$(VIEW_PARASITICS_BASE))
@@ -104,31 +115,76 @@ $(VIEW_PARASITICS_ECO)/slow_1p08V_125C.spef: $(BUILD)/eco_extraction.inputs
 views-eco: $(ECO_BUILD)/8_eco.gds $(ECO_BUILD)/8_eco.odb $(VIEW_PARASITICS_ECO)/slow_1p08V_125C.spef
 	$(call write_views,$(ECO_BUILD)/8_eco,$(ECO_BUILD)/views,constraints/fap_eco.sdc,$(VIEW_PARASITICS_ECO))
 
+VIEW_PARASITICS_COMPACT := $(COMPACT_BUILD)/extraction/parasitics
+INPUTS_compact_extraction := $(COMPACT_BUILD)/7_final.def signoff/fap_compact.toml signoff/fap_common.toml \
+                             signoff/fap_compact.limits.toml signoff/fap_compact_power.toml
+$(VIEW_PARASITICS_COMPACT)/slow_1p08V_125C.spef: $(BUILD)/compact_extraction.inputs
+	$(call signoff_extraction,signoff/fap_compact.toml,$(COMPACT_BUILD)/extraction,$(COMPACT_BUILD)/logs/8_extraction.log)
+
+views-compact: $(COMPACT_BUILD)/7_final.gds $(COMPACT_BUILD)/7_final.odb $(VIEW_PARASITICS_COMPACT)/slow_1p08V_125C.spef
+	$(call write_views,$(COMPACT_BUILD)/7_final,$(COMPACT_BUILD)/views,constraints/fap_eco.sdc,$(VIEW_PARASITICS_COMPACT))
+
 # SIGN-OFF
-# Both revisions from a clean checkout, then the whole sign-off of each, one after the other since a whole run
-# needs most of the memory, then the project's checks, revision B's equivalence proof and both revisions' views,
-# read back. Every step runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS=--release holds
-# both runs to the release bars.
+# Revisions A and B and the compact derivative from a clean checkout, then the whole sign-off of each, one after
+# the other since a whole run needs most of the memory, then the project's checks on all three, the equivalence
+# proofs of revision B and the derivative, and the views of all three, read back. Every step runs, and the target
+# fails at the end if any of them failed. SIGNOFF_FLAGS=--release holds the runs to the release bars.
 SIGNOFF_FLAGS ?=
-signoff: flow eco
+signoff: flow eco compact
 	status=0; \
 	signoff run signoff/fap.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fap_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fap_compact.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/7_final.v CLOCK_DB=$(BUILD)/7_final.odb CLOCK_SPEF=$(BUILD)/7_final.spef || status=1; \
 	$(MAKE) checks-eco || status=1; \
+	$(MAKE) checks-compact || status=1; \
 	$(MAKE) equiv EQUIV_OF=eco || status=1; \
+	$(MAKE) equiv EQUIV_OF=compact || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
 
 flow: gds
 
+# COMPACT DERIVATIVE
+# The synthesized netlist of revisions A and B in the derivative's outline, with revision B's constraints, built
+# in a folder of its own by the same stages. make compact-STAGE runs any target of the flow there. Its thread
+# count is its own, since the layout repeats exactly only at a fixed count, and CI runs it beside revision A's.
+COMPACT_THREADS := 6
+COMPACT := BUILD=$(COMPACT_BUILD) NETLIST=$(BUILD)/synth/synth.v FLOW_DERIVATIVE=$(COMPACT_SETTINGS) \
+           DERIVATIVE_INPUTS="constraints/fap_eco.sdc flow/rc_calibrated.tcl" THREADS=$(COMPACT_THREADS)
+compact-%: $(BUILD)/synth/synth.v
+	$(MAKE) $* $(COMPACT)
+compact: compact-gds
+
+# THE KIT'S EXTRA DRC RULES
+# The whole sign-off leaves the kit's extra rule set out for its time (signoff/fap_common.toml). This runs the
+# drc check alone on the layout of one configuration, from a copy of it in the build folder that differs only in
+# extra_rules and patience. It needs several hours of one core a part and must not share the machine with a
+# whole sign-off.
+EXTRA_DRC_CONFIG ?= signoff/fap_eco.toml
+EXTRA_DRC_DIR = build/extra-drc/$(basename $(notdir $(EXTRA_DRC_CONFIG)))
+extra-drc:
+	rm -rf $(EXTRA_DRC_DIR) && mkdir -p $(EXTRA_DRC_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/fap_common.toml > $(EXTRA_DRC_DIR)/fap_common.toml
+	grep -qx 'extra_rules = true' $(EXTRA_DRC_DIR)/fap_common.toml
+	sed -e 's|"signoff/fap_common.toml"|"$(EXTRA_DRC_DIR)/fap_common.toml"|' -e '1i patience = 6' \
+	    $(EXTRA_DRC_CONFIG) > $(EXTRA_DRC_DIR)/$(notdir $(EXTRA_DRC_CONFIG))
+	grep -q '$(EXTRA_DRC_DIR)/fap_common.toml' $(EXTRA_DRC_DIR)/$(notdir $(EXTRA_DRC_CONFIG))
+	signoff run $(EXTRA_DRC_DIR)/$(notdir $(EXTRA_DRC_CONFIG)) --only drc --out $(EXTRA_DRC_DIR)/run
+
 # CHECKS
 check-floorplan: $(BUILD)/4_place.odb
-	python3 flow/check_floorplan.py --def $(BUILD)/4_place.def --config flow/config.tcl
+	python3 flow/check_floorplan.py --def $(BUILD)/4_place.def $(foreach file,$(FLOW_SETTINGS),--config $(file))
 
 early: $(BUILD)/4_place.odb
 	signoff run signoff/fap.toml --early $(BUILD)/4_place.def
+
+check-floorplan-compact: compact-place
+	python3 flow/check_floorplan.py --def $(COMPACT_BUILD)/4_place.def --config flow/config.tcl --config $(COMPACT_SETTINGS)
+
+early-compact: compact-place
+	signoff run signoff/fap_compact.toml --early $(COMPACT_BUILD)/4_place.def
 
 # EQUIVALENCE
 # The checker refuses inputs in its own folder and paths through a link, so it runs in the real build folder
@@ -142,6 +198,8 @@ EQUIV_NETLIST_final := $(BUILD)/7_final.v
 EQUIV_SOURCE_final := $(BUILD)/7_final.odb
 EQUIV_NETLIST_eco := $(ECO_BUILD)/8_eco.v
 EQUIV_SOURCE_eco := $(ECO_BUILD)/8_eco.odb
+EQUIV_NETLIST_compact := $(COMPACT_BUILD)/7_final.v
+EQUIV_SOURCE_compact := $(COMPACT_BUILD)/7_final.odb
 EQUIV_DIR = $(realpath build)/flow-equiv-$(EQUIV_OF)
 MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
           RM_IHPSG13_1P_256x64_c2_bm_bist

@@ -1,6 +1,7 @@
 include tools/checks.mk
 
 BUILD ?= build/flow
+ECO_BUILD ?= build/revb
 CHECKS := build/checks
 
 # The checks import the floorplan check's readers, and leave no compiled copies in the tree.
@@ -16,7 +17,7 @@ ROUTED_SPEF ?= $(BUILD)/7_final.spef
 HOLD_DEF ?= $(BUILD)/7_final.def
 HOLD_BEFORE ?=
 
-.PHONY: checks checks-bad check-flow check-flow-bad check-assertions check-assertions-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density check-grid checks-eco check-flow-eco check-views \
+.PHONY: checks-compact check-flow-compact checks checks-bad check-flow check-flow-bad check-assertions check-assertions-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density check-grid checks-eco check-flow-eco check-views \
         check-views-bad check-flow-eco-bad check-grid-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
 
 checks: check-assertions check-flow check-scan check-reset check-clock check-hold-area check-eco-forecast check-density
@@ -71,7 +72,7 @@ check-eco-forecast-bad:
 
 # DENSITY BY REGION
 check-density:
-	python3 checks/region_density.py --def $(PLACED_DEF)
+	python3 checks/region_density.py --def $(PLACED_DEF) $(foreach file,$(FLOW_SETTINGS),--config $(file))
 
 check-density-bad:
 	checks/expect_failure.sh tests/cases/region_density_bad/expected.txt -- \
@@ -98,8 +99,17 @@ checks-eco:
 	    HOLD_DEF=$(ECO_BUILD)/8_eco.def PLACED_DEF=$(ECO_BUILD)/8_eco.def CLOCK_DB=$(ECO_BUILD)/8_eco.odb \
 	    CLOCK_SPEF=$(ECO_BUILD)/8_eco.spef SCAN_NETLIST=$(ECO_BUILD)/8_eco.v
 
-check-flow-eco:
+# Revision B's transitions are judged on the calibrated extraction of its routed wires, since the flow's own
+# extraction reads slews up to 0.24 ns below sign-off's (runs/024-rc-calibration.rst).
+ECO_CALIBRATED := $(ECO_BUILD)/calibrated
+$(ECO_CALIBRATED)/8_eco_electrical.txt: $(ECO_BUILD)/8_eco.odb flow/rc_calibrated.tcl checks/calibrated_electrical.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_OUT=$(@D) CHECK_STAGE=8_eco CHECK_SDC=constraints/fap_eco.sdc \
+	    $(ROUTER) checks/calibrated_electrical.tcl > $(@D)/8_eco_calibrated.log 2>&1
+
+check-flow-eco: $(ECO_CALIBRATED)/8_eco_electrical.txt
 	python3 checks/flow_result.py --reports $(ECO_BUILD)/reports --stage 8_eco --name fap_eco \
+	    --electrical $(ECO_CALIBRATED)/8_eco_electrical.txt \
 	    --most cells_added_resized=$(ECO_CELLS_CHANGED) --most cells_moved=$(ECO_CELLS_MOVED)
 
 check-flow-eco-bad:
@@ -108,6 +118,18 @@ check-flow-eco-bad:
 	    --pending tests/cases/flow_result_eco_bad/pending --most cells_added_resized=$(ECO_CELLS_CHANGED) \
 	    --most cells_moved=$(ECO_CELLS_MOVED)
 
+# COMPACT DERIVATIVE
+# The same checks on the derivative's routed layout, with its own settings. Its routed wires are extracted once a
+# corner, so the clock report reads the SPEF of the corner that it times.
+checks-compact:
+	$(MAKE) check-flow-compact check-hold-area check-density check-clock check-scan CHECKS=build/checks-compact \
+	    FLOW_DERIVATIVE=$(COMPACT_SETTINGS) HOLD_DEF=$(COMPACT_BUILD)/7_final.def \
+	    PLACED_DEF=$(COMPACT_BUILD)/7_final.def CLOCK_DB=$(COMPACT_BUILD)/7_final.odb \
+	    CLOCK_SPEF=$(COMPACT_BUILD)/7_final_@CORNER@.spef SCAN_NETLIST=$(COMPACT_BUILD)/7_final.v
+
+check-flow-compact:
+	python3 checks/flow_result.py --reports $(COMPACT_BUILD)/reports --name fap_compact
+
 # HAND-OFF VIEWS READ BACK
 # Each revision's views folder, read back against its own routed database, after make views.
 check-views check-views-bad: THREADS = 4
@@ -115,6 +137,8 @@ check-views:
 	ROUTER="$(ROUTER)" PYTHON_EXE="$(PYTHON_EXE)" checks/views_readback.sh $(BUILD)/views $(BUILD)/7_final.odb $(CHECKS)/views
 	ROUTER="$(ROUTER)" PYTHON_EXE="$(PYTHON_EXE)" checks/views_readback.sh $(ECO_BUILD)/views $(ECO_BUILD)/8_eco.odb \
 	    $(CHECKS)/views_eco
+	ROUTER="$(ROUTER)" PYTHON_EXE="$(PYTHON_EXE)" checks/views_readback.sh $(COMPACT_BUILD)/views \
+	    $(COMPACT_BUILD)/7_final.odb $(CHECKS)/views_compact
 
 check-views-bad:
 	checks/expect_failure.sh tests/cases/views_readback_bad/expected.txt -- \

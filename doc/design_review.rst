@@ -132,3 +132,51 @@ named by their plusargs (``test=...``).
        without loss, 29 cycles
      - test=extremes (stalls of 29 and 30 cycles, random res_ready with gaps
        inside a line)
+
+Compact derivative
+------------------
+
+The section of the specification on the compact derivative was reviewed on its own, with the rest of the
+specification, the interface specification and the kit's views, before the placements that close the
+derivative. The trial layouts of runs/025-compact-trials.rst came before the review and gave its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The half-spectrum pair covers the middle back-end channel's west side and the back-end pairs reach the
+       core's east edge, so all north-south wiring of the channel passes the 76 µm gap beside the pair: 316
+       tracks on Metal2 and Metal4 against up to 437 nets of the phase-line buses.
+     - serious
+     - The pair moves 40 µm west, to x = 1,259.8 µm, which makes the gap 116 µm (484 tracks).
+     - global route of runs/026-compact-closure.rst: edges over their adjusted capacity from 738 (2,160
+       tracks, one over its free tracks) to 561 (1,474 tracks, all with free tracks)
+   * - The routed design fills 72.9% of the core, over the 72% limit that the section gave the floorplan
+       check, and 73.5% was not cells and macros over the core.
+     - minor
+     - The section states the formula and both stages, 69.6% placed and 72.9% routed, and the floorplan
+       check and the region check hold the derivative to 74%.
+     - floorplan check and region density of runs/026-compact-closure.rst
+   * - The south pin table listed the scan ports before the control pins, which would put clk at 2,041.5 µm,
+       not 1,980, and reads as a change of order from revision A.
+     - minor
+     - The section gives the clock group's order pin by pin, which is revision A's, with clk at its centre.
+     - floorplan check (pin sides); the pins of the final DEF (doc/integration.rst)
+   * - The area table's halo and core figures do not follow from 519 rows and 20 µm halos.
+     - minor
+     - The table takes the placer's and the legalizer's own figures of the cut floorplan (518 rows, halos
+       and row ends together).
+     - the stage logs of runs/026-compact-closure.rst
+   * - The IR note assumed a shorter way to the feed points; the feed lattice is unchanged and the current
+       density rises by 11%.
+     - minor
+     - The note expects about 0.08% of drop, for that reason.
+     - sign-off ir of runs/027-compact-signoff.rst
+   * - The results port budget left out the port register's clock offset from the mean arrival.
+     - minor
+     - The section counts it.
+     - sign-off slack of runs/027-compact-signoff.rst
