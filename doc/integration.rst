@@ -351,6 +351,150 @@ Fill and rule checks
 The GDS carries the kit's filler cells in every free row site but no metal or active fill, so the kit's density
 rules were not run on it. We leave fill to chip integration, where it is drawn over the whole die at once, and
 the chip's density run must cover the block's area. The block's sign-off ran the kit's main DRC deck clean on
-both revisions. Its extra rule set ran on revision A alone, in a run of its own that took 85 minutes, and found
-no marker (run 015). On revision B it was not run, so the chip's own run of the extra rules covers the 817
-rerouted nets and 326 added cells for the first time.
+both revisions. Its extra rule set ran on each revision in a run of its own, 85 minutes on revision A (run 015)
+and 87 on revision B (run 023), and found no marker on either.
+
+Compact derivative
+------------------
+
+The compact derivative (fap_compact) is the same block in a die 10% smaller, 2,874 by 1,983 µm, with revision
+B's figures: 60 ps of hold uncertainty and 0.8 ns of data transition. Its RTL, function, ports and port budgets
+are those of revisions A and B, and its sign-off configuration is signoff/fap_compact.toml. It is a new layout,
+not an ECO, so its pins, supply straps, tree and insertion delay are its own, and the SoC places it as a hard
+macro of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact derivative
+   * - views
+     - build/compact/views (``make views-compact``)
+   * - routed database, DEF, GDS
+     - build/compact/7_final.odb, .def, .gds
+   * - sign-off report
+     - build/signoff/fap_compact/report.json
+   * - die, core
+     - 2,874 by 1,983 µm, core 10.08 µm inside it
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 027)
+     - compact derivative
+   * - whole sign-off
+     - SIGNOFF PASS, 29 checks
+   * - setup slack, slow, func / shift
+     - +0.480 / +5.965 ns
+   * - hold slack at 60 ps, fast / slow, func
+     - +0.058 / +0.161 ns
+   * - worst data transition, slow
+     - 0.666 ns (limit 0.8)
+   * - clock transition at the registers, typical
+     - 117.3 ps
+   * - cell area, utilization
+     - 2,877,834 µm², 72.9%
+   * - power, test=workload
+     - 136.3 mW
+
+Pins
+~~~~
+
+The pins keep revision A's edges, layers, pitch and order, at new positions along the edges. Positions are the
+pins' placed locations in the derivative's routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - span (µm)
+     - pitch (µm)
+   * - west
+     - pix_data[23:0], pix_eol, pix_sol, pix_valid
+     - Metal3
+     - y = 957.60 to 1,023.12
+     - 2.52
+   * - east
+     - res_data[31:0], res_eol, res_ready, res_valid
+     - Metal3
+     - y = 947.52 to 1,033.20
+     - 2.52
+   * - south
+     - scan_in[i] and scan_out[i] in pairs for chains 0 to 7, then aclken, rst_n, clk, aresetn and scan_en,
+       then the pairs of chains 8 to 15
+     - Metal2
+     - x = 1,910.88 to 2,049.12, clk at 1,980.00
+     - 3.84
+   * - south
+     - s_axi_* in name order, then irq
+     - Metal2
+     - x = 2,130.24 to 2,591.04
+     - 3.84
+   * - all, north to south
+     - VDD, 37 straps, and VSS, 38 straps, of 4 µm each
+     - TopMetal1
+     - VDD x = 66.78 to 2,788.38, VSS x = 28.98 to 2,826.18
+     - 75.6 each
+
+Clocks
+~~~~~~
+
+``clk`` enters at the south edge at x = 1,980.00 µm, where the derivative's tree is rooted. The port budgets and
+timing views count from the mean arrival at its registers, as in revisions A and B. The figures below are the
+clock report's (checks/clock_report.tcl) on the derivative's own extraction, which run 024 calibrated against
+sign-off's. Revision A's tree read 1.785 ns mean at slow on the same kind of extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - insertion delay from the clk pin
+     - slow
+     - fast
+   * - clk registers, min / mean / max
+     - 1.601 / 1.734 / 1.945 ns
+     - 0.702 / 0.794 / 0.907 ns
+   * - aclk registers, mean
+     - 1.830 ns
+     - 0.828 ns
+   * - macro clocks ahead of the mean register arrival
+     - 0.345 to 0.494 ns
+     - 0.126 to 0.225 ns
+
+The register skew is 0.344 ns at slow and 0.205 ns at fast without derates.
+
+The derivative's views, read back as those of revisions A and B (Timing views at the results port), agree with
+its own database within 1 ps at every corner at the results port. Its clock-to-output at res_data is 0.43 ns
+shorter than revision A's at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (views read-back, slow / typ / fast)
+     - compact derivative
+   * - clock-to-output, res_data (worst bit)
+     - 2.572 / 1.651 / 1.122 ns
+   * - clock-to-output, res_valid
+     - 2.506 / 1.615 / 1.101 ns
+   * - setup at res_ready
+     - -0.537 / -0.315 / -0.183 ns
+
+Budgets, power and differences
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of Timing budgets hold unchanged. The block's share of the IR limit is 2%, as before, and the
+feed points follow the same assumed SoC pattern of TopMetal2 straps every 151.2 µm: 481 points on VDD at
+y = 75.6 to 1,890.0 µm and 494 on VSS at y = 151.2 to 1,965.6 µm (signoff/fap_compact_power.toml).
+
+Sign-off measured 0.090% of static drop on VDD (1.08 mV) and 0.069% on VSS, and 136.3 mW in the sustained
+workload (run 027). Revision A measured 0.068% and 0.058% with the same pattern on its larger die. As there,
+the figures hold for that pattern only.
+
+Against revisions A and B the derivative differs in these points, and in no other that the SoC sees:
+
+- outline, pin positions and the count and positions of the supply straps
+- the clock insertion delay and the timing views
+- its own feed points and static drop
+- its back end's macros stand against its east edge, with a 280 µm channel at the results pins, and its
+  half-spectrum pair 116 µm from them (doc/plan.rst, Compact derivative)

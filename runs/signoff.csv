@@ -15,6 +15,22 @@ fap,setup_slack_ns,0.15745
 fap,synth_cells,118399
 fap,timed_endpoints,112286
 fap,wire_length_um,7.37557e+06
+fap_compact,bench_latency_cycles,887
+fap_compact,bench_line_cycles,8192
+fap_compact,cell_area_um2,2.87783e+06
+fap_compact,core_area_um2,5.58746e+06
+fap_compact,die_area_um2,5.69914e+06
+fap_compact,excepted_endpoints,1672
+fap_compact,exceptions,8
+fap_compact,hold_slack_ns,0.057628
+fap_compact,max_delays_ns,6.25
+fap_compact,multicycles,3
+fap_compact,period_ns,6.25
+fap_compact,power_mw,136.274
+fap_compact,setup_slack_ns,0.479663
+fap_compact,synth_cells,118399
+fap_compact,timed_endpoints,112286
+fap_compact,wire_length_um,7.25322e+06
 fap_eco,bench_latency_cycles,887
 fap_eco,bench_line_cycles,8192
 fap_eco,cell_area_um2,2.87788e+06

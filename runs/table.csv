@@ -18,3 +18,11 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 021-release-1.0,signoff release A,0.157,0.000,0.031,0,0,2875091
 021-release-1.0,signoff release B,0.166,0.000,0.033,0,0,2877878
 022-eco-change-goal,signoff goals B,,,,,,
+023-extra-drc-revision-b,signoff drc extra B,,,,,0,
+024-rc-calibration,correlation A calibrated,0.107,0.000,0.012,,,
+025-compact-trials,final equal channels,-0.255,-0.980,0.053,,0,2892025
+025-compact-trials,final 280 um channel,0.449,0.000,0.052,,0,2881875
+025-compact-trials,final calibrated wires,0.431,0.000,0.079,,0,2878074
+026-compact-closure,final pair at 1299.8,-0.115,-0.291,0.077,1,0,2846213
+026-compact-closure,final pair at 1259.8 leads corrected,0.411,0.000,0.022,0,0,2877834
+027-compact-signoff,signoff,0.480,0.000,0.058,0,0,2877834
