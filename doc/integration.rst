@@ -2,8 +2,9 @@ Integration notes
 =================
 
 These notes are for the chip integration team. The block is one flat hard macro of 3,030 by 2,090 µm in IHP
-SG13G2, clocked at 160 MHz. Its ports and their behaviour are in the interface specification (doc/interface.rst),
-and its function, floorplan and clocking in the specification (doc/plan.rst).
+SG13G2, clocked at 160 MHz, or of 2,874 by 1,983 µm in the compact derivative (Compact derivative, below). Its
+ports and their behaviour are in the interface specification (doc/interface.rst), and its function, floorplan and
+clocking in the specification (doc/plan.rst).
 
 Revisions
 ---------
@@ -12,7 +13,8 @@ Two revisions ship, and both passed their whole sign-off. Revision B is the one 
 beside the furnace, since it holds 60 ps of hold uncertainty and 0.8 ns transitions on data nets, where revision
 A holds 40 ps and 1.2 ns. Revision B is a script on revision A's routed layout with no functional change. Its
 function, ports, pins, outline, macros, clock tree and supply grid are those of revision A, so the SoC can take
-either in the same place with the same connections.
+either in the same place with the same connections. The compact derivative carries revision B's figures in a die
+10% smaller, as a hard macro of its own with its own pin positions.
 
 .. list-table::
    :header-rows: 1
