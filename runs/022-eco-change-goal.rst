@@ -20,3 +20,8 @@ a folder of its own (``signoff run signoff/fap_eco.toml --only frozen,goals --ou
 
 The new goal reads 370 of 4,370 and passes. The three goals that erred need figures from the bench and the
 placement check, which this run left out; the whole sign-off of the release run judges them with the rest.
+
+The goal's figure was not recorded with it, and a release run of commit d5a7902 then failed revision B's record
+check on it alone (``1 figures are not in runs/signoff.csv (--record writes them): cells_added_resized``, run
+028). The same two checks ran again with ``--record`` into a folder of their own, on the same DEF, and wrote the
+one figure, ``fap_eco,cells_added_resized,370``, to runs/signoff.csv.

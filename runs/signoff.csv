@@ -34,6 +34,7 @@ fap_compact,wire_length_um,7.25322e+06
 fap_eco,bench_latency_cycles,887
 fap_eco,bench_line_cycles,8192
 fap_eco,cell_area_um2,2.87788e+06
+fap_eco,cells_added_resized,370
 fap_eco,core_area_um2,6.22283e+06
 fap_eco,die_area_um2,6.3327e+06
 fap_eco,excepted_endpoints,1672
