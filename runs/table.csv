@@ -26,3 +26,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 026-compact-closure,final pair at 1299.8,-0.115,-0.291,0.077,1,0,2846213
 026-compact-closure,final pair at 1259.8 leads corrected,0.411,0.000,0.022,0,0,2877834
 027-compact-signoff,signoff,0.480,0.000,0.058,0,0,2877834
+028-release-1.1,signoff release A,0.157,0.000,0.031,0,0,2875091
+028-release-1.1,signoff release B,0.166,0.000,0.033,0,0,2877878
+028-release-1.1,signoff release compact,0.480,0.000,0.058,0,0,2877834
