@@ -29,3 +29,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 028-release-1.1,signoff release A,0.157,0.000,0.031,0,0,2875091
 028-release-1.1,signoff release B,0.166,0.000,0.033,0,0,2877878
 028-release-1.1,signoff release compact,0.480,0.000,0.058,0,0,2877834
+030-ci-clean-clone,ci,,,,,,
