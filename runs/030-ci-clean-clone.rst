@@ -7,7 +7,7 @@ folder and an empty HOME. All 25 steps passed, and it took 24 minutes::
     25 passed, 0 failed
 
 It ran beside the kit's extra DRC run on the derivative (run 029), which took nine of the machine's 15 cores and
-about 22 GB, so on an idle machine it would take no longer. The steps that took longest:
+about 22 GB, so its time on an idle machine, which was not measured, should be no longer. The steps that took longest:
 
 .. list-table::
    :header-rows: 1
@@ -27,4 +27,4 @@ about 22 GB, so on an idle machine it would take no longer. The steps that took 
    * - scan flush of revision B's and revision A's routed netlists
      - 1.6 minutes each
 
-The commits after d3030bc up to the README's change only records and documents.
+The commits after d3030bc that this record and the README's figures go with change only records and documents.
