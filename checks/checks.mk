@@ -18,10 +18,10 @@ HOLD_DEF ?= $(BUILD)/7_final.def
 HOLD_BEFORE ?=
 
 .PHONY: checks-compact check-flow-compact checks checks-bad check-flow check-flow-bad check-assertions check-assertions-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density check-grid checks-eco check-flow-eco check-views \
-        check-views-bad check-flow-eco-bad check-grid-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad
+        check-views-bad check-flow-eco-bad check-grid-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad check-calibration-bad
 
 checks: check-assertions check-flow check-scan check-reset check-clock check-hold-area check-eco-forecast check-density
-checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad check-grid-bad check-flow-eco-bad check-views-bad
+checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad check-grid-bad check-flow-eco-bad check-views-bad check-calibration-bad
 
 check-clock check-eco-forecast check-clock-bad: THREADS = 4
 
@@ -77,6 +77,19 @@ check-density:
 check-density-bad:
 	checks/expect_failure.sh tests/cases/region_density_bad/expected.txt -- \
 	    python3 checks/region_density.py --def tests/cases/region_density_bad/placed.def
+
+# WIRE-VALUE FIT ON BAD INPUTS
+# The fit's guards: an extraction in another resistance unit, and a via that it cannot place on a cut layer.
+RC_BAD := tests/cases/rc_calibrate_bad
+check-calibration-bad:
+	checks/expect_failure.sh $(RC_BAD)/expected_unit.txt -- \
+	    $(PYTHON_EXE) flow/rc_calibrate.py --def $(RC_BAD)/routes.def --flow-spef $(RC_BAD)/kohm.spef \
+	    --signoff-spef slow=$(RC_BAD)/kohm.spef --steiner-spef $(RC_BAD)/kohm.spef \
+	    --out $(CHECKS)/rc_bad.tcl --report $(CHECKS)/rc_bad.txt
+	checks/expect_failure.sh $(RC_BAD)/expected_via.txt -- \
+	    $(PYTHON_EXE) flow/rc_calibrate.py --def $(RC_BAD)/unknown_via.def --flow-spef $(RC_BAD)/kohm.spef \
+	    --signoff-spef slow=$(RC_BAD)/kohm.spef --steiner-spef $(RC_BAD)/kohm.spef \
+	    --out $(CHECKS)/rc_bad.tcl --report $(CHECKS)/rc_bad.txt
 
 # SUPPLY GRID OF AN ECO
 # The sign-off's frozen check has no kind for the grid, so the supply nets' shapes and pins are compared here.
