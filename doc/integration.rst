@@ -353,8 +353,9 @@ Fill and rule checks
 The GDS carries the kit's filler cells in every free row site but no metal or active fill, so the kit's density
 rules were not run on it. We leave fill to chip integration, where it is drawn over the whole die at once, and
 the chip's density run must cover the block's area. The block's sign-off ran the kit's main DRC deck clean on
-both revisions. Its extra rule set ran on each revision in a run of its own, 85 minutes on revision A (run 015)
-and 87 on revision B (run 023), and found no marker on either.
+both revisions and on the compact derivative. Its extra rule set ran on each layout in a run of its own, 85
+minutes on revision A (run 015), 87 on revision B (run 023) and 76 on the derivative (run 029), and found no
+marker on any of them.
 
 Compact derivative
 ------------------
