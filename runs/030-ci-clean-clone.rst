@@ -7,7 +7,7 @@ folder and an empty HOME. All 25 steps passed, and it took 24 minutes::
     25 passed, 0 failed
 
 It ran beside the kit's extra DRC run on the derivative (run 029), which took nine of the machine's 15 cores and
-about 22 GB, so its time on an idle machine, which was not measured, should be no longer. The steps that took longest:
+about 22 GB, so its time there is not that of an idle machine. The steps that took longest:
 
 .. list-table::
    :header-rows: 1
@@ -27,4 +27,7 @@ about 22 GB, so its time on an idle machine, which was not measured, should be n
    * - scan flush of revision B's and revision A's routed netlists
      - 1.6 minutes each
 
-The commits after d3030bc that this record and the README's figures go with change only records and documents.
+A second run, of commit 2bd3546, which adds the wire-value fit's failing cases to the project checks on bad
+inputs, ran alone on the machine: again all 25 steps passed, in 28 minutes, four more than the first run beside
+the DRC. The difference between the two times was not looked into; both are near the 30 minutes that CI is to
+keep to. The commits after 2bd3546 change only records and documents.
