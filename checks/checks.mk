@@ -81,15 +81,14 @@ check-density-bad:
 # WIRE-VALUE FIT ON BAD INPUTS
 # The fit's guards: an extraction in another resistance unit, and a via that it cannot place on a cut layer.
 RC_BAD := tests/cases/rc_calibrate_bad
+# $(call rc_calibrate_bad,EXPECTED,DEF): the fit on DEF with the kilohm extraction, expected to stop as EXPECTED says
+rc_calibrate_bad = checks/expect_failure.sh $(RC_BAD)/$(1) -- \
+    $(PYTHON_EXE) flow/rc_calibrate.py --def $(RC_BAD)/$(2) --flow-spef $(RC_BAD)/kohm.spef \
+    --signoff-spef slow=$(RC_BAD)/kohm.spef --steiner-spef $(RC_BAD)/kohm.spef \
+    --out $(CHECKS)/rc_bad.tcl --report $(CHECKS)/rc_bad.txt
 check-calibration-bad:
-	checks/expect_failure.sh $(RC_BAD)/expected_unit.txt -- \
-	    $(PYTHON_EXE) flow/rc_calibrate.py --def $(RC_BAD)/routes.def --flow-spef $(RC_BAD)/kohm.spef \
-	    --signoff-spef slow=$(RC_BAD)/kohm.spef --steiner-spef $(RC_BAD)/kohm.spef \
-	    --out $(CHECKS)/rc_bad.tcl --report $(CHECKS)/rc_bad.txt
-	checks/expect_failure.sh $(RC_BAD)/expected_via.txt -- \
-	    $(PYTHON_EXE) flow/rc_calibrate.py --def $(RC_BAD)/unknown_via.def --flow-spef $(RC_BAD)/kohm.spef \
-	    --signoff-spef slow=$(RC_BAD)/kohm.spef --steiner-spef $(RC_BAD)/kohm.spef \
-	    --out $(CHECKS)/rc_bad.tcl --report $(CHECKS)/rc_bad.txt
+	$(call rc_calibrate_bad,expected_unit.txt,routes.def)
+	$(call rc_calibrate_bad,expected_via.txt,unknown_via.def)
 
 # SUPPLY GRID OF AN ECO
 # The sign-off's frozen check has no kind for the grid, so the supply nets' shapes and pins are compared here.

@@ -79,5 +79,5 @@ region density (lanes 0.708 and 0.711, back end 0.719, limit 0.74), clock report
 flush of all 16 chains passed (``make checks-compact``). The four-state reset simulation runs on the RTL, which
 the derivative shares with revisions A and B, and passed in CI.
 
-Not run here: the kit's extra DRC rules, which the whole run leaves out (they ran clean in run 029), and density rules, since the
-block has no metal fill.
+Not run here: the kit's extra DRC rules, which the whole run leaves out (they ran clean in run 029), and density
+rules, since the block has no metal fill.

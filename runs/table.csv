@@ -29,6 +29,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 028-release-1.1,signoff release A,0.157,0.000,0.031,0,0,2875091
 028-release-1.1,signoff release B,0.166,0.000,0.033,0,0,2877878
 028-release-1.1,signoff release compact,0.480,0.000,0.058,0,0,2877834
+029-extra-drc-compact,signoff drc extra compact,,,,,0,
 030-ci-clean-clone,ci d3030bc beside drc,,,,,,
 030-ci-clean-clone,ci 2bd3546 alone,,,,,,
-029-extra-drc-compact,signoff drc extra compact,,,,,0,
