@@ -30,4 +30,6 @@ about 22 GB, so its time there is not that of an idle machine. The steps that to
 A second run, of commit 2bd3546, which adds the wire-value fit's failing cases to the project checks on bad
 inputs, ran alone on the machine: again all 25 steps passed, in 28 minutes, four more than the first run beside
 the DRC. The difference between the two times was not looked into; both are near the 30 minutes that CI is to
-keep to. The commits after 2bd3546 change only records and documents.
+keep to. The commits after 2bd3546 change records and documents, and one puts the two recipes of the fit's
+failing cases into one make function with the same commands; after it ``make checks-bad`` passed on its own,
+and the whole CI was not run again.
