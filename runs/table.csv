@@ -32,3 +32,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 029-extra-drc-compact,signoff drc extra compact,,,,,0,
 030-ci-clean-clone,ci d3030bc beside drc,,,,,,
 030-ci-clean-clone,ci 2bd3546 alone,,,,,,
+031-rc-correlation-compact,correlation compact sign-off func,0.479,0.000,0.023,,,
+031-rc-correlation-compact,correlation compact calibrated func,0.411,0.000,0.022,,,
+031-rc-correlation-compact,correlation compact sign-off shift,5.965,0.000,0.058,,,
+031-rc-correlation-compact,correlation compact calibrated shift,5.964,0.000,0.057,,,
