@@ -17,3 +17,7 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --
 # clock tree: options of the router's own tree builder, passed to flow/cts.tcl. The skew bound keeps the builder
 # from spending skew on data paths (runs/006-clock-tree.rst).
 export CTS_ARGS := -max_skew 0.15
+
+# The low-power derivative's tree builder is also kept from delaying the aclk gate's own tree for hold, which left
+# aclk 0.9 ns behind clk; the flow hangs that gate on the tree by its measured arrival instead.
+LOW_POWER_CTS_ARGS := -max_skew 0.15 -no_tree_balance
