@@ -113,6 +113,72 @@ if {!$clock_pins} { lappend faults "no pins on a clock network" }
 note [format "clock pins %d  worst transition %.3f ns at %s" $clock_pins $worst_slew $worst_pin]
 if {$slow_pins} { lappend faults "$slow_pins clock pins over $clock_slew_max ns of transition, worst $worst_slew ns at $worst_pin" }
 
+# CLOCK TREE CELLS
+# The walk starts at the clk port and passes only buffers and clock gates, by cell type, so that it counts
+# the tree whatever its instances are named. A buffer is below the gates once any gate lies on its way back.
+set above {}
+set below {}
+set gates 0
+set tree_area 0.0
+set other_loads {}
+set clock_inputs {}
+set pending {}
+set clock_port [$block findBTerm clk]
+if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+    lappend faults "no net on the clk port, so the clock tree cells are not counted"
+} else {
+    lappend pending [list [$clock_port getNet] above]
+}
+set visited [dict create]
+while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net side
+    if {[dict exists $visited [$net getId]]} continue
+    dict set visited [$net getId] 1
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set type [$master getName]
+        set lib_pin $type/[[$iterm getMTerm] getName]
+        if {![dict exists $clock_inputs $lib_pin]} {
+            set port [lindex [get_lib_pins -quiet */$lib_pin] 0]
+            dict set clock_inputs $lib_pin [expr {$port ne "" && [get_property $port is_clock]}]
+        }
+        set clock_input [dict get $clock_inputs $lib_pin]
+        if {[string match sg13g2_buf_* $type]} {
+            dict incr $side $type
+        } elseif {$type eq "sg13g2_slgcp_1" && $clock_input} {
+            incr gates
+        } else {
+            if {!$clock_input} { dict incr other_loads $lib_pin }
+            continue
+        }
+        set tree_area [expr {$tree_area + [ord::dbu_to_microns [$master getWidth]] * \
+            [ord::dbu_to_microns [$master getHeight]]}]
+        set next_side [expr {$type eq "sg13g2_slgcp_1" ? "below" : $side}]
+        foreach output [$inst getITerms] {
+            if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                lappend pending [list [$output getNet] $next_side]
+            }
+        }
+    }
+}
+
+note [format "clock tree  buffers above the gates %d  below the gates %d  clock gates %d  cell area %.1f um2" \
+    [tcl::mathop::+ 0 {*}[dict values $above]] [tcl::mathop::+ 0 {*}[dict values $below]] $gates $tree_area]
+foreach {label counts} [list above $above below $below] {
+    set cells [lmap type [lsort -dictionary [dict keys $counts]] { format "%s %d" $type [dict get $counts $type] }]
+    note [format "      %-5s %s" $label [expr {[llength $cells] ? [join $cells "  "] : "none"}]]
+}
+
+# Inputs on the tree that take no clock, such as antenna diodes, are listed, because an inverter or a clock mux
+# among them would end the walk early and leave its cells uncounted.
+set others [lmap pin [lsort -dictionary [dict keys $other_loads]] {
+    format "%s %d" $pin [dict get $other_loads $pin]
+}]
+note "      other loads [expr {[llength $others] ? [join $others "  "] : "none"}]"
+
 # VERDICT
 foreach fault $faults { note "FAIL $fault" }
 note "clock report ($corner): [expr {[llength $faults] ? "FAIL ([llength $faults] faults)" : "PASS"}]"
