@@ -10,6 +10,8 @@ BUILD := build/flow
 ECO_BUILD := build/revb
 COMPACT_BUILD := build/compact
 COMPACT_SETTINGS := flow/compact.tcl
+LOW_POWER_BUILD := build/low_power
+LOW_POWER_SETTINGS := flow/compact.tcl flow/low_power.tcl
 LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 NETLIST ?= $(BUILD)/synth/synth.v
@@ -29,7 +31,8 @@ comma := ,
 space := $(subst x,,x x)
 
 .PHONY: all synth floorplan scan pdn place flow compact check-floorplan check-floorplan-compact early early-compact equiv ci \
-        versions views views-base views-eco views-compact signoff extra-drc FORCE
+        versions views views-base views-eco views-compact views-low-power signoff extra-drc FORCE low-power \
+        check-floorplan-low-power early-low-power
 
 all: flow
 
@@ -74,6 +77,7 @@ place: $(BUILD)/4_place.odb
 include flow/stages.mk
 include flow/eco.mk
 include flow/calibration.mk
+include flow/power.mk
 
 # SIGN-OFF FEED POINTS
 # Generated from the final DEF and committed, since the sign-off configuration includes it.
@@ -81,6 +85,9 @@ signoff/fap_power.toml: $(BUILD)/7_final.def flow/power_sources.py
 	python3 flow/power_sources.py --def $< --out $@
 
 signoff/fap_compact_power.toml: $(COMPACT_BUILD)/7_final.def flow/power_sources.py
+	python3 flow/power_sources.py --def $< --out $@
+
+signoff/fap_low_power_power.toml: $(LOW_POWER_BUILD)/7_final.def flow/power_sources.py
 	python3 flow/power_sources.py --def $< --out $@
 
 # HAND-OFF VIEWS
@@ -103,7 +110,7 @@ define write_views
 	cp constraints/fap_func.sdc constraints/fap_shift.sdc $(3) $(2)/
 endef
 
-views: views-base views-eco views-compact
+views: views-base views-eco views-compact views-low-power
 
 views-base: $(BUILD)/7_final.gds $(BUILD)/7_final.odb $(SIGNOFF_PARASITICS)
 	$(call write_views,$(BUILD)/7_final,$(BUILD)/views,,$(VIEW_PARASITICS_BASE))
@@ -124,22 +131,34 @@ $(VIEW_PARASITICS_COMPACT)/slow_1p08V_125C.spef: $(BUILD)/compact_extraction.inp
 views-compact: $(COMPACT_BUILD)/7_final.gds $(COMPACT_BUILD)/7_final.odb $(VIEW_PARASITICS_COMPACT)/slow_1p08V_125C.spef
 	$(call write_views,$(COMPACT_BUILD)/7_final,$(COMPACT_BUILD)/views,constraints/fap_eco.sdc,$(VIEW_PARASITICS_COMPACT))
 
+VIEW_PARASITICS_LOW_POWER := $(LOW_POWER_BUILD)/extraction/parasitics
+INPUTS_low_power_extraction := $(LOW_POWER_BUILD)/7_final.def signoff/fap_low_power.toml signoff/fap_common.toml \
+                               signoff/fap_low_power.limits.toml signoff/fap_low_power_power.toml
+$(VIEW_PARASITICS_LOW_POWER)/slow_1p08V_125C.spef: $(BUILD)/low_power_extraction.inputs
+	$(call signoff_extraction,signoff/fap_low_power.toml,$(LOW_POWER_BUILD)/extraction,$(LOW_POWER_BUILD)/logs/8_extraction.log)
+
+views-low-power: $(LOW_POWER_BUILD)/7_final.gds $(LOW_POWER_BUILD)/7_final.odb $(VIEW_PARASITICS_LOW_POWER)/slow_1p08V_125C.spef
+	$(call write_views,$(LOW_POWER_BUILD)/7_final,$(LOW_POWER_BUILD)/views,constraints/fap_eco.sdc,$(VIEW_PARASITICS_LOW_POWER))
+
 # SIGN-OFF
-# Revisions A and B and the compact derivative from a clean checkout, then the whole sign-off of each, one after
-# the other since a whole run needs most of the memory, then the project's checks on all three, the equivalence
-# proofs of revision B and the derivative, and the views of all three, read back. Every step runs, and the target
-# fails at the end if any of them failed. SIGNOFF_FLAGS=--release holds the runs to the release bars.
+# Revisions A and B and the two derivatives from a clean checkout, then the whole sign-off of each, one after the
+# other since a whole run needs most of the memory, then the project's checks on all four, the equivalence proofs
+# of revision B and the derivatives, and the views of all four, read back. Every step runs, and the target fails
+# at the end if any of them failed. SIGNOFF_FLAGS=--release holds the runs to the release bars.
 SIGNOFF_FLAGS ?=
-signoff: flow eco compact
+signoff: flow eco compact low-power
 	status=0; \
 	signoff run signoff/fap.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fap_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fap_compact.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fap_low_power.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks SCAN_NETLIST=$(BUILD)/7_final.v CLOCK_DB=$(BUILD)/7_final.odb CLOCK_SPEF=$(BUILD)/7_final.spef || status=1; \
 	$(MAKE) checks-eco || status=1; \
 	$(MAKE) checks-compact || status=1; \
+	$(MAKE) checks-low-power || status=1; \
 	$(MAKE) equiv EQUIV_OF=eco || status=1; \
 	$(MAKE) equiv EQUIV_OF=compact || status=1; \
+	$(MAKE) equiv EQUIV_OF=low_power || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
@@ -156,6 +175,17 @@ COMPACT := BUILD=$(COMPACT_BUILD) NETLIST=$(BUILD)/synth/synth.v FLOW_DERIVATIVE
 compact-%: $(BUILD)/synth/synth.v
 	$(MAKE) $* $(COMPACT)
 compact: compact-gds
+
+# LOW-POWER DERIVATIVE
+# The compact derivative's outline and settings, with a clock tree that ends at the clock gates, built in a folder
+# of its own like the compact derivative and beside it in CI.
+LOW_POWER_THREADS := 6
+LOW_POWER := BUILD=$(LOW_POWER_BUILD) NETLIST=$(BUILD)/synth/synth.v FLOW_DERIVATIVE="$(LOW_POWER_SETTINGS)" \
+             DERIVATIVE_INPUTS="constraints/fap_eco.sdc flow/rc_calibrated.tcl" THREADS=$(LOW_POWER_THREADS) \
+             CTS_ARGS="$(LOW_POWER_CTS_ARGS)"
+low-power-%: $(BUILD)/synth/synth.v
+	$(MAKE) $* $(LOW_POWER)
+low-power: low-power-gds
 
 # THE KIT'S EXTRA DRC RULES
 # The whole sign-off leaves the kit's extra rule set out for its time (signoff/fap_common.toml). This runs the
@@ -186,6 +216,13 @@ check-floorplan-compact: compact-place
 early-compact: compact-place
 	signoff run signoff/fap_compact.toml --early $(COMPACT_BUILD)/4_place.def
 
+check-floorplan-low-power: low-power-place
+	python3 flow/check_floorplan.py --def $(LOW_POWER_BUILD)/4_place.def --config flow/config.tcl \
+	    $(foreach file,$(LOW_POWER_SETTINGS),--config $(file))
+
+early-low-power: low-power-place
+	signoff run signoff/fap_low_power.toml --early $(LOW_POWER_BUILD)/4_place.def
+
 # EQUIVALENCE
 # The checker refuses inputs in its own folder and paths through a link, so it runs in the real build folder
 # with its inputs one level down. EQUIV_OF=synth proves the synthesized netlist instead of the placed one.
@@ -200,6 +237,8 @@ EQUIV_NETLIST_eco := $(ECO_BUILD)/8_eco.v
 EQUIV_SOURCE_eco := $(ECO_BUILD)/8_eco.odb
 EQUIV_NETLIST_compact := $(COMPACT_BUILD)/7_final.v
 EQUIV_SOURCE_compact := $(COMPACT_BUILD)/7_final.odb
+EQUIV_NETLIST_low_power := $(LOW_POWER_BUILD)/7_final.v
+EQUIV_SOURCE_low_power := $(LOW_POWER_BUILD)/7_final.odb
 EQUIV_DIR = $(realpath build)/flow-equiv-$(EQUIV_OF)
 MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
           RM_IHPSG13_1P_256x64_c2_bm_bist

@@ -17,11 +17,14 @@ ROUTED_SPEF ?= $(BUILD)/7_final.spef
 HOLD_DEF ?= $(BUILD)/7_final.def
 HOLD_BEFORE ?=
 
-.PHONY: checks-compact check-flow-compact checks checks-bad check-flow check-flow-bad check-assertions check-assertions-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density check-grid checks-eco check-flow-eco check-views \
-        check-views-bad check-flow-eco-bad check-grid-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad check-calibration-bad
+.PHONY: checks-compact check-flow-compact checks-low-power check-flow-low-power checks checks-bad check-flow check-flow-bad check-assertions check-assertions-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density check-grid checks-eco check-flow-eco check-views \
+        check-views-bad check-flow-eco-bad check-grid-bad check-scan-bad check-reset-bad check-clock-bad clock-compare \
+        check-clock-compare-bad check-hold-area-bad check-eco-forecast-bad check-density-bad check-calibration-bad
 
 checks: check-assertions check-flow check-scan check-reset check-clock check-hold-area check-eco-forecast check-density
-checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-hold-area-bad check-eco-forecast-bad check-density-bad check-grid-bad check-flow-eco-bad check-views-bad check-calibration-bad
+checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-clock-compare-bad \
+            check-hold-area-bad check-eco-forecast-bad check-density-bad check-grid-bad check-flow-eco-bad check-views-bad \
+            check-calibration-bad
 
 check-clock check-eco-forecast check-clock-bad: THREADS = 4
 
@@ -51,6 +54,16 @@ check-clock-bad:
 	checks/expect_failure.sh tests/cases/clock_report_bad/expected.txt -- \
 	    env ROUTER="$(ROUTER)" CHECK_SDC=tests/cases/clock_report_bad/clock.sdc \
 	    checks/corners.sh "clock report" checks/clock_report.tcl tests/cases/clock_report_bad/placed.def $(CHECKS)/clock_bad
+
+# The two derivatives' clock trees side by side, after checks-compact and checks-low-power.
+clock-compare:
+	python3 checks/clock_compare.py --layout compact build/checks-compact/clock \
+	    --layout "low power" build/checks-low-power/clock --out build/checks-low-power/clock_compare.rst
+
+check-clock-compare-bad:
+	checks/expect_failure.sh tests/cases/clock_compare_bad/expected.txt -- \
+	    python3 checks/clock_compare.py --layout good tests/cases/clock_compare_bad/good \
+	    --layout bad tests/cases/clock_compare_bad/bad --out $(CHECKS)/clock_compare_bad.rst
 
 # HOLD BUFFERS
 check-hold-area:
@@ -130,17 +143,24 @@ check-flow-eco-bad:
 	    --pending tests/cases/flow_result_eco_bad/pending --most cells_added_resized=$(ECO_CELLS_CHANGED) \
 	    --most cells_moved=$(ECO_CELLS_MOVED)
 
-# COMPACT DERIVATIVE
-# The same checks on the derivative's routed layout, with its own settings. Its routed wires are extracted once a
+# DERIVATIVES
+# The same checks on a derivative's routed layout, with its own settings. Its routed wires are extracted once a
 # corner, so the clock report reads the SPEF of the corner that it times.
-checks-compact:
-	$(MAKE) check-flow-compact check-hold-area check-density check-clock check-scan CHECKS=build/checks-compact \
-	    FLOW_DERIVATIVE=$(COMPACT_SETTINGS) HOLD_DEF=$(COMPACT_BUILD)/7_final.def \
-	    PLACED_DEF=$(COMPACT_BUILD)/7_final.def CLOCK_DB=$(COMPACT_BUILD)/7_final.odb \
-	    CLOCK_SPEF=$(COMPACT_BUILD)/7_final_@CORNER@.spef SCAN_NETLIST=$(COMPACT_BUILD)/7_final.v
+derivative_checks = $(MAKE) check-hold-area check-density check-clock check-scan CHECKS=build/checks-$(1) \
+    FLOW_DERIVATIVE="$(3)" HOLD_DEF=$(2)/7_final.def PLACED_DEF=$(2)/7_final.def CLOCK_DB=$(2)/7_final.odb \
+    CLOCK_SPEF=$(2)/7_final_@CORNER@.spef SCAN_NETLIST=$(2)/7_final.v
+
+checks-compact: check-flow-compact
+	$(call derivative_checks,compact,$(COMPACT_BUILD),$(COMPACT_SETTINGS))
 
 check-flow-compact:
 	python3 checks/flow_result.py --reports $(COMPACT_BUILD)/reports --name fap_compact
+
+checks-low-power: check-flow-low-power
+	$(call derivative_checks,low-power,$(LOW_POWER_BUILD),$(LOW_POWER_SETTINGS))
+
+check-flow-low-power:
+	python3 checks/flow_result.py --reports $(LOW_POWER_BUILD)/reports --name fap_low_power
 
 # HAND-OFF VIEWS READ BACK
 # Each revision's views folder, read back against its own routed database, after make views.
@@ -151,6 +171,8 @@ check-views:
 	    $(CHECKS)/views_eco
 	ROUTER="$(ROUTER)" PYTHON_EXE="$(PYTHON_EXE)" checks/views_readback.sh $(COMPACT_BUILD)/views \
 	    $(COMPACT_BUILD)/7_final.odb $(CHECKS)/views_compact
+	ROUTER="$(ROUTER)" PYTHON_EXE="$(PYTHON_EXE)" checks/views_readback.sh $(LOW_POWER_BUILD)/views \
+	    $(LOW_POWER_BUILD)/7_final.odb $(CHECKS)/views_low_power
 
 check-views-bad:
 	checks/expect_failure.sh tests/cases/views_readback_bad/expected.txt -- \

@@ -180,3 +180,76 @@ derivative. The trial layouts of runs/025-compact-trials.rst came before the rev
      - minor
      - The section counts it.
      - sign-off slack of runs/027-compact-signoff.rst
+
+Low-power derivative
+--------------------
+
+The section of the specification on the low-power derivative was reviewed with the specification's limits and
+the compact derivative's clock report only, before the derivative's own placements. Trees of the structure had
+been tried on the compact derivative's placed database before the review, and the section gave their wire figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Removing the buf_16 cells behind the gates saves at most 12.7 mW from the typical Liberty (10.6 mW of
+       internal power, 1.8 mW of input), against 13.7 mW needed. The table dropped the 4.2 mW of switching that
+       moves to the gates and gave the logic a saving without reason.
+     - serious
+     - The table shows the switching that moves, and the tree above the gates gives the rest: its leaf buffers
+       are taken from buf_2 and buf_4 only. Smaller data cells are kept in reserve.
+     - sign-off power of the trials and of the whole run (runs/033-low-power-trials.rst,
+       runs/034-low-power-signoff.rst)
+   * - The delay behind a gate ranges from 0.21 to 0.59 ns at slow with the plan's load classes, so one leaf
+       cluster can hold 0.375 ns of skew, and balancing it with buffers in the ungated tree costs full-rate power.
+     - serious
+     - A leaf balance step after the tree, and again on the routed wires, moves each leaf whose registers' mean
+       arrival is more than 60 ps off to a tree net whose arrival makes up the difference. No cells are added
+       for it.
+     - clock report (register skew) of runs/033 and runs/034
+   * - The buf_8 class has no upper bound: a gate whose registers span 2,260 µm reads 0.455 ns at the buffer.
+       The section's "under 0.3 ns" at the class limits is wrong (0.327 to 0.330 ns).
+     - minor
+     - A buf_16 class above 400 fF, and the figures corrected. After the tree, a buffer whose registers see an
+       edge over 0.35 ns takes the next larger cell.
+     - clock report (worst clock transition) of runs/033 and runs/034
+   * - Moving a gate to its registers lengthens its enable net, and a gate with a buffer behind it needs its
+       enable earlier, by up to 0.16 ns. The section did not time the enable paths.
+     - serious
+     - The gates' setup checks are timed with every path from the tree stage on, and the stage reports give the
+       worst of them.
+     - clock-gating setup in the tree stage's reports of runs/033; sign-off slack of runs/034
+   * - A longer insertion moves the Liberty view's clock-to-output at res_data and setup and hold at every input
+       by the same amount, which the SoC sees although the block's budgets do not.
+     - serious
+     - The integration notes give the low-power derivative's insertion and clock-to-output against the compact
+       derivative's at each corner.
+     - views read-back and doc/integration.rst
+   * - The section said the gates are slower than gate and buf_16; the Liberty gives 0.39 ns at 50 fF against
+       0.42 to 0.44 ns, so insertion need not grow.
+     - minor
+     - The section derives insertion from the delays behind the leaves and drops the 2.2 ns target.
+     - clock report (insertion) of runs/034
+   * - The repair rule offered the next larger cell for a gate, which the kit does not have (sg13g2_slgcp_1 is the
+       only scan clock gate).
+     - minor
+     - Gates get a buffer, buffers the next larger cell.
+     - the tree stage's log of runs/033
+   * - Counts did not agree (25,095 registers against 24,884 + 215; 2,795 gates on clk counting the aclk gate; the
+       aclk gate's loads); the merging argument did not follow from eight registers a gate; the cloning figure
+       used the slow corner's pin capacitance.
+     - minor
+     - Counts from the netlist, the merging argument restated, and the cloning cost taken at typical (3.9 µW).
+     - this section
+   * - Found by the first whole sign-off, not by the review: sign-off holds the clock edge at every register to
+       150 ps at the typical corner, and a gate driving up to 50 fF gives 0.21 ns there. 4,226 register clock
+       pins were over.
+     - serious
+     - none yet. Load classes set for 125 ps at typical (direct up to 30 fF, buf_2 to 58 fF, buf_4 to 112 fF,
+       buf_8 to 228 fF) put a buffer behind 2,551 gates, and the routed macro correction then failed to converge
+       on that tree. The miss is listed in signoff/pending.
+     - clocks of runs/034-low-power-signoff.rst

@@ -501,3 +501,50 @@ Against revisions A and B the derivative differs in these points, and in no othe
 - its own feed points and static drop
 - its back end's macros stand against its east edge, with a 280 µm channel at the results pins, and its
   half-spectrum pair 116 µm from them (doc/plan.rst, Compact derivative)
+
+Low-power derivative
+--------------------
+
+The low-power derivative (fap_low_power) is the compact derivative with a clock tree that ends at the clock
+gates, for 10% less power on the workload. Its RTL, netlist, outline, pins, supply straps, feed points, port
+budgets and figures are the compact derivative's, and so is its placement, byte for byte. Its sign-off
+configuration is signoff/fap_low_power.toml, and it is built in build/low_power (``make low-power``).
+
+It is not signed off. Its whole sign-off (runs/034-low-power-signoff.rst) passed every check but one: the clock
+edge at 4,226 of the 25,099 register clock pins is slower than sign-off's 150 ps at the typical corner, up to
+183 ps. Take the compact derivative wherever a signed-off block is needed. The low-power derivative shows what
+the power recovery gives, and its tree is the starting point of the next stepping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 034)
+     - compact derivative
+     - low-power derivative
+   * - power, test=workload, typical
+     - 136.3 mW
+     - 121.9 mW
+   * - clock network power
+     - 49.9 mW
+     - 36.2 mW
+   * - setup slack, slow, func
+     - +0.480 ns
+     - +0.269 ns
+   * - hold slack at 60 ps, fast / slow
+     - +0.058 / +0.161 ns
+     - +0.074 / +0.294 ns
+   * - clock insertion, mean at slow (sign-off)
+     - 1.734 ns
+     - 1.785 ns
+   * - clock slew at the registers, typical
+     - 117 ps
+     - 183 ps (limit 150)
+   * - static IR drop, VDD
+     - 0.090%
+     - 0.090%
+
+Against the compact derivative it differs in the clock tree (1,645 buffers in place of 4,095, 112,019 µm² of
+tree cells in place of 234,235), the insertion delay and so the timing views, and the power. The SoC sees the
+insertion as a shift of the Liberty view's clock-to-output at res_data and of setup and hold at every input, by
+the difference in mean insertion at each corner: +0.05 ns at slow and about +0.01 ns at fast on sign-off's
+figures. The views of ``make views-low-power`` give the arcs.

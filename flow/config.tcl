@@ -1,6 +1,6 @@
 # Settings of the layout flow, by stage. Plain "set NAME VALUE" lines only, since the floorplan check reads them too.
-# A derivative layout names a second file of the same kind in FLOW_DERIVATIVE, read last, with the figures in
-# which it differs.
+# A derivative layout names further files of the same kind in FLOW_DERIVATIVE, read last and in order, with the
+# figures in which it differs.
 
 # DESIGN
 set top fap_top
@@ -52,7 +52,11 @@ set scan_flop_map {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrb
 # CLOCK TREE
 set clock_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+set clock_leaf_buffers {}
 set macro_clock_relead 0
+set macro_clock_rounds 2
+set clock_gate_leaves 0
+set clock_gate_cell sg13g2_slgcp_1
 
 # PLACEMENT
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
@@ -67,6 +71,7 @@ set wire_model platform
 set route_layer_min Metal2
 set route_layer_max Metal5
 set route_supply_layer_max TopMetal1
+set routed_hold_margin {}
 
 # DERIVATIVE
-if {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) ne ""} { source $::env(FLOW_DERIVATIVE) }
+if {[info exists ::env(FLOW_DERIVATIVE)]} { foreach settings $::env(FLOW_DERIVATIVE) { source $settings } }

@@ -37,14 +37,30 @@ foreach inst [$block getInsts] {
 # CTS_ARGS comes from the tools' make include and must be set, even if empty: without its bound on skew the
 # router's tree builder spent 950 ps of skew on data paths.
 source flow/macro_clock.tcl
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
-    {*}$::env(CTS_ARGS)
+set tree_options [list -sink_clustering_size $cts_cluster_size -root_buf $clock_root_buffer -buf_list $clock_tree_buffers]
+if {[llength $clock_leaf_buffers]} { lappend tree_options -sink_clustering_buffer $clock_leaf_buffers }
+
+# With clock_gate_leaves the tree ends at the clock gates, and the nets behind them are buffered by their loads.
+if {$clock_gate_leaves} {
+    source flow/gated_clock.tcl
+    set subtree_nets [buffer_gated_clocks]
+    lappend tree_options -clk_nets [concat [get_nets clk] $subtree_nets]
+}
+clock_tree_synthesis {*}$tree_options {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
 
 # PORT BUDGETS AGAINST THE TREE
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+if {$clock_gate_leaves} {
+    mend_gated_edges
+    retap_subtree_gates $subtree_nets
+    for {set round 0} {$round < 2} {incr round} {
+        balance_leaves
+        estimate_parasitics -placement
+    }
+}
 
 # EARLY MACRO CLOCK
 # Every macro gets a buffer of its own beside its clock pins, fed from the ungated tree net that brings the pins

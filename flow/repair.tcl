@@ -31,12 +31,18 @@ puts "repair: [destroy_changed_wires $before] nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $reports/6_repair_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $route_layer_max
 
-# MACRO CLOCK LEADS
+# CLOCK ON ROUTED WIRES
 # Where the settings ask for it, macros whose clock left its lead on the routed wires are joined to another tree
-# net, and the nets that changed are routed again. A second round corrects the first by the wires it made.
+# net, and the nets that changed are routed again. Each round corrects the last by the wires it made. With
+# clock_gate_leaves only macros near the window's edges move, since moving the others made the rounds swing, and a
+# macro still outside its window after the last round stops the flow.
 if {$macro_clock_relead} {
     source flow/macro_clock.tcl
-    for {set round 0} {$round < 2} {incr round} {
+    if {$clock_gate_leaves} {
+        source flow/gated_clock.tcl
+        set macro_clock_tolerance $macro_clock_routed_tolerance
+    }
+    for {set round 0} {$round < $macro_clock_rounds} {incr round} {
         extract_routed $build 6_repair_clock
         set releaded [relead_macro_clocks]
         puts "repair: round $round, [llength $releaded] clock nets rerouted"
@@ -50,6 +56,24 @@ if {$macro_clock_relead} {
         detailed_route -output_drc $reports/6_repair_drc.rpt -bottom_routing_layer Metal1 \
             -top_routing_layer $route_layer_max
     }
+    if {$clock_gate_leaves} {
+        extract_routed $build 6_repair_clock
+        check_macro_leads
+    }
+}
+
+# HOLD ON ROUTED WIRES
+# A macro clock that moved to a later tree net takes hold margin from the paths into the macro, which the tree
+# stage's hold repair did not see. Those are mended here on the extracted wires, with only the new cells placed.
+if {$routed_hold_margin ne ""} {
+    extract_routed $build 6_repair_hold
+    set before [cell_states]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $routed_hold_margin
+    detailed_placement
+    puts "repair: hold on routed wires, [destroy_changed_wires $before] nets rerouted"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/6_repair_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $route_layer_max
 }
 
 write_db $build/6_repair.odb

@@ -5,7 +5,7 @@ FLOW_LATE := flow/corners.tcl constraints/fap_func.sdc $(FLOW_COMMON)
 
 .PHONY: cts route repair final gds picture
 
-INPUTS_cts := $(BUILD)/4_place.odb flow/cts.tcl flow/macro_clock.tcl $(FLOW_LATE)
+INPUTS_cts := $(BUILD)/4_place.odb flow/cts.tcl flow/macro_clock.tcl flow/gated_clock.tcl $(FLOW_LATE)
 $(BUILD)/5_cts.odb: $(BUILD)/cts.inputs
 	@mkdir -p $(LOGS)
 	$(ROUTER) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log > /dev/null
@@ -16,7 +16,7 @@ $(BUILD)/6_route.odb: $(BUILD)/route.inputs
 	$(ROUTER) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log > /dev/null
 route: $(BUILD)/6_route.odb
 
-INPUTS_repair := $(BUILD)/6_route.odb flow/repair.tcl flow/incremental.tcl flow/macro_clock.tcl $(FLOW_LATE)
+INPUTS_repair := $(BUILD)/6_route.odb flow/repair.tcl flow/incremental.tcl flow/macro_clock.tcl flow/gated_clock.tcl $(FLOW_LATE)
 $(BUILD)/6_repair.odb: $(BUILD)/repair.inputs
 	$(ROUTER) flow/repair.tcl 2>&1 | tee $(LOGS)/6_repair.log > /dev/null
 repair: $(BUILD)/6_repair.odb

@@ -36,3 +36,13 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 031-rc-correlation-compact,correlation compact calibrated func,0.411,0.000,0.022,,,
 031-rc-correlation-compact,correlation compact sign-off shift,5.965,0.000,0.058,,,
 031-rc-correlation-compact,correlation compact calibrated shift,5.964,0.000,0.057,,,
+033-low-power-trials,trial 1 cts (compact placement),-0.747,-0.747,0.080,,,2749480
+033-low-power-trials,trial 3 cts (compact placement),0.029,0.000,0.080,,,2725051
+033-low-power-trials,trial 4 cts (compact placement),0.363,0.000,0.080,,,2721910
+033-low-power-trials,trial 5 cts (compact placement),0.548,0.000,0.080,,,2732626
+033-low-power-trials,trial 6 routed (compact placement),-0.229,-0.229,0.021,,0,2767660
+033-low-power-trials,trial 8 routed (compact placement),0.401,0.000,0.058,,0,2756246
+033-low-power-trials,trial 9 routed (compact placement),0.275,0.000,0.034,,0,2756246
+033-low-power-trials,trial 10 cts (compact placement),0.368,0.000,0.080,,,2724530
+033-low-power-trials,low_power repair stopped on a macro lead,,,,,,
+033-low-power-trials,low_power routed,0.183,0.000,0.088,,0,2758579
