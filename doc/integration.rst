@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for the chip integration team. The block is one flat hard macro of 3,030 by 2,090 µm in IHP
-SG13G2, clocked at 160 MHz, or of 2,874 by 1,983 µm in the compact derivative (Compact derivative, below). Its
+SG13G2, clocked at 160 MHz, or of 2,874 by 1,983 µm in the compact and low-power derivatives (below). Its
 ports and their behaviour are in the interface specification (doc/interface.rst), and its function, floorplan and
 clocking in the specification (doc/plan.rst).
 
@@ -545,6 +545,22 @@ the power recovery gives, and its tree is the starting point of the next steppin
 
 Against the compact derivative it differs in the clock tree (1,645 buffers in place of 4,095, 112,019 µm² of
 tree cells in place of 234,235), the insertion delay and so the timing views, and the power. The SoC sees the
-insertion as a shift of the Liberty view's clock-to-output at res_data and of setup and hold at every input, by
-the difference in mean insertion at each corner: +0.05 ns at slow and about +0.01 ns at fast on sign-off's
-figures. The views of ``make views-low-power`` give the arcs.
+insertion as a shift of the Liberty view's clock-to-output at res_data and of setup and hold at every input. The
+views of ``make views-low-power`` (build/low_power/views), read back as those of the other layouts, agree with
+the derivative's own database within 1 ps at the results port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (views read-back, slow / typ / fast)
+     - compact derivative
+     - low-power derivative
+   * - clock-to-output, res_data (worst bit)
+     - 2.572 / 1.651 / 1.122 ns
+     - 2.659 / 1.688 / 1.131 ns
+   * - clock-to-output, res_valid
+     - 2.506 / 1.615 / 1.101 ns
+     - 2.626 / 1.669 / 1.120 ns
+   * - setup at res_ready
+     - -0.537 / -0.315 / -0.183 ns
+     - -0.470 / -0.261 / -0.156 ns

@@ -6,6 +6,12 @@ repair of run 033) went through the whole sign-off with ``signoff run signoff/fa
 alone on the machine: 32 minutes wall, 17.1 GB in the largest process, 33.4 GB of the machine in use at most
 (sampled every 15 s). Its rows went into runs/signoff.csv.
 
+.. image:: ../doc/low_power_layout.png
+   :width: 480
+
+The picture (doc/low_power_layout.png) is drawn by flow/picture.py from the derivative's routed GDS
+(``make low-power-picture`` writes the same into build/low_power/7_final.png).
+
 Verdict
 -------
 
@@ -91,6 +97,36 @@ slack as well (``repair_timing -recover_power 50``) the repair stage's macro rou
 reading -0.35 ns, and the stage stopped. Without them it stopped too, with the phase-line memories at 0.13 and
 0.23 ns: their tree nets come 0.17 ns later on the routed wires than estimated, and no ungated tree net within
 reach was early enough. Neither layout reached sign-off.
+
+Two further builds kept the released classes and tightened only the step after the tree, which gives a buffer
+to every gate whose registers see a slower edge at slow on placement estimates, and the next larger cell to
+every such buffer. Each was checked by sign-off's clocks and power checks alone (``--only clocks,power``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after the tree, at slow
+     - buffers added after the tree
+     - clock pins over 150 ps at typical
+     - power
+   * - 0.35 ns (this layout)
+     - 0
+     - 4,226, worst 183.4 ps
+     - 121.87 mW
+   * - 0.24 ns
+     - 677, and 37 larger cells
+     - 578, worst 164.9 ps
+     - 122.54 mW
+   * - 0.20 ns
+     - 1,937, and 119 larger cells
+     - not reached: the repair stage stopped with a column memory's macro lead at 0.507 ns
+     -
+
+The clock edge at typical and the power goal pull against each other on this tree. Each buffer behind a gate
+costs about 0.8 µW, the 0.24 ns step left 0.06 mW of the goal and 578 pins over, and on the 0.20 ns tree the
+routed macro correction moved a column memory from 0.319 ns to 0.507 ns and found no better net. The routed
+correction picks a net by its estimated arrival, and keeps a move that turns out worse. The layout of this run
+stays the low-power derivative, and its clock edge at typical stays listed in signoff/pending.
 
 Clock report, side by side
 --------------------------

@@ -46,3 +46,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 033-low-power-trials,trial 10 cts (compact placement),0.368,0.000,0.080,,,2724530
 033-low-power-trials,low_power repair stopped on a macro lead,,,,,,
 033-low-power-trials,low_power routed,0.183,0.000,0.088,,0,2758579
+034-low-power-signoff,signoff low_power (fail clocks),0.269,0.000,0.074,,0,2758579
+034-low-power-signoff,edge step 0.24 ns routed,0.465,0.000,0.088,,0,2763295
+034-low-power-signoff,edge step 0.20 ns repair stopped on a macro lead,,,,,,
