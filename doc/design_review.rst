@@ -207,9 +207,10 @@ been tried on the compact derivative's placed database before the review, and th
    * - The delay behind a gate ranges from 0.21 to 0.59 ns at slow with the plan's load classes, so one leaf
        cluster can hold 0.375 ns of skew, and balancing it with buffers in the ungated tree costs full-rate power.
      - serious
-     - A leaf balance step after the tree, and again on the routed wires, moves each leaf whose registers' mean
-       arrival is more than 60 ps off to a tree net whose arrival makes up the difference. No cells are added
-       for it.
+     - A leaf balance step after the tree moves each leaf whose registers' mean arrival is more than 60 ps off
+       to a tree net whose arrival makes up the difference, with no cells added. It did not bring the skew to
+       the 0.25 ns aim (0.463 ns at sign-off), and the same step on the routed wires made it worse, so the miss
+       stays open.
      - clock report (register skew) of runs/033 and runs/034
    * - The buf_8 class has no upper bound: a gate whose registers span 2,260 µm reads 0.455 ns at the buffer.
        The section's "under 0.3 ns" at the class limits is wrong (0.327 to 0.330 ns).
