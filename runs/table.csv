@@ -49,3 +49,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 034-low-power-signoff,signoff low_power (fail clocks),0.269,0.000,0.074,,0,2758579
 034-low-power-signoff,edge step 0.24 ns routed,0.465,0.000,0.088,,0,2763295
 034-low-power-signoff,edge step 0.20 ns repair stopped on a macro lead,,,,,,
+035-ci-clean-clone,ci e45f345 alone,,,,,,
