@@ -54,7 +54,9 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 if {$clock_gate_leaves} {
-    mend_gated_edges
+    mend_register_edges $gated_clock_slew
+    detailed_placement
+    estimate_parasitics -placement
     retap_subtree_gates $subtree_nets
     for {set round 0} {$round < 2} {incr round} {
         balance_leaves

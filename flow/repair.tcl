@@ -21,6 +21,11 @@ report_check_types -max_slew -max_capacitance -violators > $reports/6_repair_bef
 # The margins cover sign-off's slow corner, whose wire capacitance is 1.12 times this extraction.
 set before [cell_states]
 global_route -start_incremental
+if {$clock_gate_leaves} {
+    source flow/macro_clock.tcl
+    source flow/gated_clock.tcl
+    mend_register_edges $gated_clock_routed_slew
+}
 repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
@@ -33,40 +38,56 @@ detailed_route -output_drc $reports/6_repair_drc.rpt -bottom_routing_layer Metal
 
 # CLOCK ON ROUTED WIRES
 # Where the settings ask for it, macros whose clock left its lead on the routed wires are joined to another tree
-# net, and the nets that changed are routed again. Each round corrects the last by the wires it made. With
-# clock_gate_leaves only macros near the window's edges move, since moving the others made the rounds swing, and a
-# macro still outside its window after the last round stops the flow.
-if {$macro_clock_relead} {
-    source flow/macro_clock.tcl
-    if {$clock_gate_leaves} {
-        source flow/gated_clock.tcl
-        set macro_clock_tolerance $macro_clock_routed_tolerance
+# net, and the nets that changed are routed again. Each round corrects the last by the wires it made.
+proc route_clock_changes {nets before} {
+    global_route -start_incremental
+    if {$before ne ""} {
+        detailed_placement
+        destroy_changed_wires $before
     }
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::reports/6_repair_drc.rpt -bottom_routing_layer Metal1 \
+        -top_routing_layer $::route_layer_max
+}
+
+if {$macro_clock_relead && !$clock_gate_leaves} {
+    source flow/macro_clock.tcl
     for {set round 0} {$round < $macro_clock_rounds} {incr round} {
         extract_routed $build 6_repair_clock
         set releaded [relead_macro_clocks]
         puts "repair: round $round, [llength $releaded] clock nets rerouted"
         if {![llength $releaded]} break
-        global_route -start_incremental
-        foreach net $releaded {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-        global_route -end_incremental
-        detailed_route -output_drc $reports/6_repair_drc.rpt -bottom_routing_layer Metal1 \
-            -top_routing_layer $route_layer_max
+        route_clock_changes $releaded {}
     }
-    if {$clock_gate_leaves} {
+}
+
+# With clock_gate_leaves every move is judged on the wires it made and undone if it did no good, the last round
+# only judges, and a macro still outside its window stops the flow.
+if {$clock_gate_leaves} {
+    set macro_clock_tolerance $macro_clock_routed_tolerance
+    set macro_moves {}
+    set macro_tried {}
+    for {set round 0} {$round < $macro_clock_rounds} {incr round} {
         extract_routed $build 6_repair_clock
-        check_macro_leads
+        set before [cell_states]
+        lassign [judge_macro_clocks [expr {$round + 1 < $macro_clock_rounds}]] nets actions
+        puts "repair: round $round, $actions macro clock changes"
+        if {!$actions} break
+        route_clock_changes $nets $before
     }
+    if {$actions} { extract_routed $build 6_repair_clock }
+    check_macro_leads
 }
 
 # HOLD ON ROUTED WIRES
 # A macro clock that moved to a later tree net takes hold margin from the paths into the macro, which the tree
 # stage's hold repair did not see. Those are mended here on the extracted wires, with only the new cells placed.
 if {$routed_hold_margin ne ""} {
-    extract_routed $build 6_repair_hold
+    if {!$clock_gate_leaves} { extract_routed $build 6_repair_hold }
     set before [cell_states]
     global_route -start_incremental
     repair_timing -hold -hold_margin $routed_hold_margin
