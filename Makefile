@@ -69,9 +69,20 @@ $(BUILD)/3_pdn.odb: $(BUILD)/pdn.inputs
 	$(ROUTER) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log > /dev/null
 pdn: $(BUILD)/3_pdn.odb
 
+# A derivative whose outline and placement settings are another layout's takes that layout's placed database.
+PLACED_FROM ?=
+ifeq ($(PLACED_FROM),)
 INPUTS_place := $(BUILD)/3_pdn.odb flow/place.tcl constraints/fap_func.sdc $(FLOW_COMMON)
 $(BUILD)/4_place.odb: $(BUILD)/place.inputs
 	$(ROUTER) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log > /dev/null
+else
+INPUTS_place := $(addprefix $(PLACED_FROM)/,4_place.odb 4_place.def 4_place.v)
+$(BUILD)/4_place.odb: $(BUILD)/place.inputs
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	cp $(PLACED_FROM)/4_place.def $(PLACED_FROM)/4_place.v $(BUILD)/
+	cp $(PLACED_FROM)/reports/4_place_* $(BUILD)/reports/
+	cp $(PLACED_FROM)/4_place.odb $@
+endif
 place: $(BUILD)/4_place.odb
 
 include flow/stages.mk
@@ -177,13 +188,13 @@ compact-%: $(BUILD)/synth/synth.v
 compact: compact-gds
 
 # LOW-POWER DERIVATIVE
-# The compact derivative's outline and settings, with a clock tree that ends at the clock gates, built in a folder
-# of its own like the compact derivative and beside it in CI.
+# The compact derivative's outline, settings and placed database, with a clock tree that ends at the clock gates,
+# built in a folder of its own like the compact derivative and after it in CI.
 LOW_POWER_THREADS := 6
 LOW_POWER := BUILD=$(LOW_POWER_BUILD) NETLIST=$(BUILD)/synth/synth.v FLOW_DERIVATIVE="$(LOW_POWER_SETTINGS)" \
              DERIVATIVE_INPUTS="constraints/fap_eco.sdc flow/rc_calibrated.tcl" THREADS=$(LOW_POWER_THREADS) \
-             CTS_ARGS="$(LOW_POWER_CTS_ARGS)"
-low-power-%: $(BUILD)/synth/synth.v
+             CTS_ARGS="$(LOW_POWER_CTS_ARGS)" PLACED_FROM=$(COMPACT_BUILD)
+low-power-%: $(BUILD)/synth/synth.v compact-place
 	$(MAKE) $* $(LOW_POWER)
 low-power: low-power-gds
 
