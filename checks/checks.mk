@@ -17,7 +17,7 @@ ROUTED_SPEF ?= $(BUILD)/7_final.spef
 HOLD_DEF ?= $(BUILD)/7_final.def
 HOLD_BEFORE ?=
 
-.PHONY: checks-compact check-flow-compact checks-low-power check-flow-low-power checks checks-bad check-flow check-flow-bad check-assertions check-assertions-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density check-grid checks-eco check-flow-eco check-views \
+.PHONY: check-macro-window-bad checks-compact check-flow-compact checks-low-power check-flow-low-power checks checks-bad check-flow check-flow-bad check-assertions check-assertions-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density check-grid checks-eco check-flow-eco check-views \
         check-views-bad check-flow-eco-bad check-grid-bad check-scan-bad check-reset-bad check-clock-bad clock-compare \
         check-clock-compare-bad check-hold-area-bad check-eco-forecast-bad check-density-bad check-calibration-bad
 
@@ -26,7 +26,7 @@ checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad c
             check-hold-area-bad check-eco-forecast-bad check-density-bad check-grid-bad check-flow-eco-bad check-views-bad \
             check-calibration-bad
 
-check-clock check-eco-forecast check-clock-bad: THREADS = 4
+check-clock check-eco-forecast check-clock-bad check-macro-window-bad: THREADS = 4
 
 # SCAN FLUSH
 check-scan:
@@ -64,6 +64,17 @@ check-clock-compare-bad:
 	checks/expect_failure.sh tests/cases/clock_compare_bad/expected.txt -- \
 	    python3 checks/clock_compare.py --layout good tests/cases/clock_compare_bad/good \
 	    --layout bad tests/cases/clock_compare_bad/bad --out $(CHECKS)/clock_compare_bad.rst
+
+# MACRO WINDOW STOP
+# The low-power derivative's repair stage on its own routed database, with a macro window that no tree net meets:
+# the stage must stop. It reroutes the whole repair, so it stays out of checks-bad.
+MACRO_WINDOW_BAD := $(CHECKS)/macro_window_bad
+check-macro-window-bad:
+	rm -rf $(MACRO_WINDOW_BAD) && mkdir -p $(MACRO_WINDOW_BAD)
+	cp $(LOW_POWER_BUILD)/6_route.odb $(MACRO_WINDOW_BAD)/
+	checks/expect_failure.sh tests/cases/macro_window_bad/expected.txt -- \
+	    env FLOW_BUILD=$(MACRO_WINDOW_BAD) FLOW_DERIVATIVE="$(LOW_POWER_SETTINGS) tests/cases/macro_window_bad/settings.tcl" \
+	    $(ROUTER) flow/repair.tcl
 
 # HOLD BUFFERS
 check-hold-area:
