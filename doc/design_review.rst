@@ -250,7 +250,66 @@ been tried on the compact derivative's placed database before the review, and th
        150 ps at the typical corner, and a gate driving up to 50 fF gives 0.21 ns there. 4,226 register clock
        pins were over.
      - serious
-     - none yet. Load classes set for 125 ps at typical (direct up to 30 fF, buf_2 to 58 fF, buf_4 to 112 fF,
-       buf_8 to 228 fF) put a buffer behind 2,551 gates, and the routed macro correction then failed to converge
-       on that tree. The miss is listed in signoff/pending.
-     - clocks of runs/034-low-power-signoff.rst
+     - Load classes set for 125 ps at typical put a buffer behind 2,551 gates, and the routed macro correction
+       then failed on that tree. The second structure below merges gates by enable and puts a buffer behind every
+       former gate's registers, which meets the edge within the power goal.
+     - clocks of runs/034-low-power-signoff.rst; runs/036 and runs/038 for the second structure
+
+Second structure of the low-power derivative
+--------------------------------------------
+
+The revised section (gates merged by enable, a buffer behind every former gate, targets for every bar that the
+clock network touches) was reviewed with the specification's limits, sign-off's list of bars, and run 034's
+verdict and clock report only, before the first tree of the new structure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The routed edge limit of 0.175 ns at slow leaves no margin: with the correlation's 57 ps it is 150.6 ps at
+       typical, and a wire-dominated pin scales by about 1.23 from typical to slow, not by the cells' 1.54.
+     - serious
+     - Register edges are held to 0.16 ns at slow on placement estimates and again on the routed wires.
+     - sign-off clocks on the trial layout, 97.4 ps at typical (runs/036-low-power-merged-gates.rst), and the
+       whole sign-off (runs/038-low-power-signoff.rst)
+   * - buf_16 has no upper bound: a gate whose registers span 2,260 µm loads its buffer with 566 fF, 155 ps at
+       typical before any wire resistance.
+     - serious
+     - A gate's registers are split into parts of at most 200 µm, each with its own buffer; a driver still over
+       the edge at buf_16 stops the flow.
+     - the tree stage's log of runs/036 (no driver over the edge at buf_16)
+   * - A gate and a buffer give 0.29 to 0.75 ns at slow, not 0.21 to 0.59 ns; gate clocks run up to 0.31 ns
+       earlier than in the compact derivative, and the enable paths were given no budget. Insertion can rise by
+       about 0.3 ns.
+     - serious
+     - The enable paths are timed and repaired with every other path from the tree on; the section and the
+       integration notes give the new leaf delays and insertion.
+     - setup at slow of the tree stage (+0.558 ns on estimates), the routed layout (+0.188 ns) and sign-off
+       (runs/038)
+   * - A macro hung on a leaf net that drives gates can take it to nine loads, and its buffer's input slows the
+       net's gates by up to 70 ps. A delay cell adds 0.278 ns, more than the 0.2 ns window.
+     - serious
+     - Tree nets are offered to a macro only below the fanout limit; moves are judged on the extracted wires and
+       the hold repair on the routed wires runs after them. The fallback resizes the macro's buffer only, with
+       no delay cell.
+     - electrical and slack of the whole sign-off (runs/038); the repair stage's stop on a window that no net
+       meets (make check-macro-window-bad)
+   * - The power table counted the register nets twice and gave buffers only their internal power: below the
+       gates comes to 6.2 to 7.3 mW, and the total to 112 to 118 mW.
+     - minor
+     - Table recomputed with every net charged to its driver.
+     - sign-off power of the trial layout, 111.0 mW (runs/036)
+   * - Merging to 50 fF leaves no room for buffers that grow after the tree: two buf_8 members that become
+       buf_16 take the gate to 67 fF, near the 0.44 ns limit.
+     - minor
+     - Gates merge to 45 fF.
+     - the gate-edge stop of the tree and repair stages, which did not act in runs/036
+   * - The targets row on port registers read "met" for a skew of 0.463 ns, and at fast run 034's latest arrival is
+       149 ps from the mean.
+     - minor
+     - The row gives sign-off's port-register item as the bar and the skew as the plan's aim only.
+     - sign-off clocks of the trial layout, port-register skew 0.185 ns (runs/036)

@@ -50,17 +50,17 @@ fap_eco,timed_endpoints,112286
 fap_eco,wire_length_um,7.33754e+06
 fap_low_power,bench_latency_cycles,887
 fap_low_power,bench_line_cycles,8192
-fap_low_power,cell_area_um2,2.75858e+06
+fap_low_power,cell_area_um2,2.72001e+06
 fap_low_power,core_area_um2,5.58746e+06
 fap_low_power,die_area_um2,5.69914e+06
 fap_low_power,excepted_endpoints,1672
 fap_low_power,exceptions,8
-fap_low_power,hold_slack_ns,0.073871
+fap_low_power,hold_slack_ns,0.055689
 fap_low_power,max_delays_ns,6.25
 fap_low_power,multicycles,3
 fap_low_power,period_ns,6.25
-fap_low_power,power_mw,121.872
-fap_low_power,setup_slack_ns,0.269196
+fap_low_power,power_mw,111.006
+fap_low_power,setup_slack_ns,0.258431
 fap_low_power,synth_cells,118399
-fap_low_power,timed_endpoints,112286
-fap_low_power,wire_length_um,7.23025e+06
+fap_low_power,timed_endpoints,108618
+fap_low_power,wire_length_um,7.12805e+06

@@ -50,3 +50,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 034-low-power-signoff,edge step 0.24 ns routed,0.465,0.000,0.088,,0,2763295
 034-low-power-signoff,edge step 0.20 ns repair stopped on a macro lead,,,,,,
 035-ci-clean-clone,ci e45f345 alone,,,,,,
+036-low-power-merged-gates,low_power tree stage on estimates,0.558,0.000,0.080,,,2687003
+036-low-power-merged-gates,low_power routed,0.188,0.000,0.087,,0,2720007
+038-low-power-signoff,signoff low_power,0.258,0.000,0.056,,0,2720007
