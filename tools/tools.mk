@@ -14,6 +14,11 @@ EQUIVALENCE = eqcheck --config
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
 
+# workload activity: $(call ACTIVITY_SIM,SAIF,SCOPE,FROM_PS,WORK_DIR) --top TOP SOURCES... +PLUSARGS
+# A gate-level netlist runs from X, with the cell models' delays and timing checks off.
+ACTIVITY_SIM = poppy sim --seed 1 --timescale 1ns/1ps -nospecify +notimingchecks --threads $(THREADS) \
+    --build-threads $(THREADS) --cache $(4) --activity $(1) --activity-scope $(2) --activity-from $(3)
+
 # clock tree: options of the router's own tree builder, passed to flow/cts.tcl. The skew bound keeps the builder
 # from spending skew on data paths (runs/006-clock-tree.rst).
 export CTS_ARGS := -max_skew 0.15
