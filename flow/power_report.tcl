@@ -1,13 +1,89 @@
 # WORKLOAD ACTIVITY
+# The simulator writes the toggles of the block's nets, and read_saif finds pins only, so each net's record is
+# written again for every pin on that net and the copy is read. A datapath net is X until the first data reaches
+# it, and that time is shared between 0 and 1 as the rest of the run is, so that the duty counts only known time.
 set saif $::env(POWER_SAIF)
 set saif_scope $::env(POWER_SAIF_SCOPE)
 if {![file exists $saif]} { error "power report: no activity file $saif" }
-read_saif -scope $saif_scope $saif
+proc saif_name {name} { regsub -all {[^A-Za-z0-9_]} $name {\\&} }
+proc plain_name {name} { regsub -all {\\(.)} $name {\1} }
+
+set block [ord::get_db_block]
+set input [open $saif]
+set header {}
+set blocks {}
+set instances {}
+set pin_records {}
+set port_records {}
+set nets_read 0
+set nets_found 0
+set unknown_time 0.0
+set net_record {^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)}
+while {[gets $input line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^\((TIMESCALE|DURATION) } $line]} {
+        lappend header $line
+        continue
+    }
+    if {[regexp {^\(INSTANCE (\S+)$} $line -> name]} {
+        if {[join $instances /] eq $saif_scope} {
+            error "power report: an instance $name below scope $saif_scope in $saif"
+        }
+        lappend blocks instance
+        lappend instances [plain_name $name]
+        continue
+    }
+    if {$line eq "(NET"} {
+        lappend blocks net
+        continue
+    }
+    if {$line eq ")"} {
+        if {[lindex $blocks end] eq "instance"} { set instances [lrange $instances 0 end-1] }
+        set blocks [lrange $blocks 0 end-1]
+        continue
+    }
+    if {[lindex $blocks end] ne "net" || [join $instances /] ne $saif_scope} continue
+    if {![regexp $net_record $line -> name low high unknown toggles]} {
+        error "power report: unread line in $saif: $line"
+    }
+    incr nets_read
+    set net [$block findNet [plain_name $name]]
+    if {$net eq "NULL"} continue
+    incr nets_found
+    set unknown_time [expr {$unknown_time + $unknown}]
+    set known [expr {$low + $high}]
+    set high_share [expr {$known ? double($high) / $known : 0.5}]
+    set high [expr {round($high_share * ($known + $unknown))}]
+    set low [expr {$known + $unknown - $high}]
+    set values "(T0 $low) (T1 $high) (TX 0) (TC $toggles)"
+    foreach bterm [$net getBTerms] { lappend port_records "([saif_name [$bterm getName]] $values)" }
+    foreach iterm [$net getITerms] {
+        dict lappend pin_records [[$iterm getInst] getName] "([saif_name [[$iterm getMTerm] getName]] $values)"
+    }
+}
+close $input
+if {!$nets_read} { error "power report: no nets under scope $saif_scope in $saif" }
+if {![regexp {\(DURATION (\S+)\)} $header -> duration]} { error "power report: no duration in $saif" }
+set unknown_share [expr {$nets_found ? $unknown_time / ($duration * $nets_found) : 0.0}]
+puts [format "power report: %d of %d nets found in the database, X for %.1f%% of their time" $nets_found \
+    $nets_read [expr {100.0 * $unknown_share}]]
+
+set pin_saif [file rootname $::env(POWER_REPORT)]_pins.saif
+set output [open $pin_saif w]
+puts $output "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DIVIDER / )"
+puts $output [join $header \n]
+puts $output "(INSTANCE block\n(NET\n[join $port_records \n]\n)"
+dict for {instance records} $pin_records {
+    puts $output "(INSTANCE [saif_name $instance]\n(NET\n[join $records \n]\n)\n)"
+}
+puts $output ")\n)"
+close $output
+read_saif -scope block $pin_saif
 
 # ANNOTATED SHARE
-# The stages after the simulated netlist add tree, port and repair buffers, a few percent of the pins. A share
-# under 80% means that the scope or the netlist does not match, and the report stops.
-set minimum_share 0.80
+# The simulated netlist is the database's own, so every pin takes an activity from the file. A share under 99%
+# means that the scope or the netlist does not match, and the report stops.
+set minimum_share 0.99
 with_output_to_variable annotation { report_activity_annotation }
 set pin_counts {}
 foreach line [split $annotation \n] {
@@ -25,65 +101,37 @@ if {$annotated_share < $minimum_share} {
 }
 
 # CLOCK NETWORK
-# Tree buffers inserted after the simulated netlist have no activity of their own, and the timer would give them
-# the full clock rate, also below a gate that is mostly closed. Each unannotated pin takes the activity of the
-# nearest annotated pin above it: a clock gate output, a buffer that was simulated, or the clock port. A gate
-# output without activity passes on the activity above the gate and is counted in the report.
-proc annotated {pin} {
-    expr {[lindex [get_property $pin activity] 2] in {saif vcd user}}
-}
-
-# Every activity is read before any is set, since each set makes the timer propagate them all again.
+# A walk from the clock ports splits the clock group into the tree above the gates, the gates and the tree below
+# them. On the ungated tree and on the generated clock aclk the timer keeps its own clock rate in place of the
+# simulated one, and the report counts those clock loads.
 set tree_above {}
 set gates {}
 set tree_below {}
-set fills {}
-set unannotated_gates 0
+set clock_loads 0
+set timer_loads 0
 set pending {}
 foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} continue
-    foreach port [get_property $clock sources] {
-        lappend pending [list [get_nets -of_objects $port] [get_property $port activity] 0]
-    }
+    foreach port [get_property $clock sources] { lappend pending [list [get_nets -of_objects $port] 0] }
 }
 while {[llength $pending]} {
     set pending [lassign $pending item]
-    lassign $item net net_activity gated
+    lassign $item net gated
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set activity $net_activity
+        incr clock_loads
+        if {[lindex [get_property $load activity] 2] ni {saif vcd user}} { incr timer_loads }
         set cell [get_cells -of_objects $load]
         set lib_cell [get_lib_cells -of_objects $cell]
         set output [get_pins -of_objects $cell -filter "direction == output"]
         if {[get_property $lib_cell is_clock_gate]} {
             lappend gates $cell
-            if {[annotated $output]} {
-                set gate_activity [get_property $output activity]
-            } else {
-                incr unannotated_gates
-                set gate_activity $net_activity
-            }
-            lappend pending [list [get_nets -of_objects $output] $gate_activity 1]
-            continue
+            lappend pending [list [get_nets -of_objects $output] 1]
+        } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+            if {$gated} { lappend tree_below $cell } else { lappend tree_above $cell }
+            lappend pending [list [get_nets -of_objects $output] $gated]
         }
-        if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} continue
-        if {$gated} { lappend tree_below $cell } else { lappend tree_above $cell }
-        foreach pin [list $load $output] {
-            if {[annotated $pin]} {
-                set activity [get_property $pin activity]
-                continue
-            }
-            lassign $activity density duty
-            if {$pin eq $output && [get_property $lib_cell is_inverter]} { set activity [list $density [expr {1.0 - $duty}]] }
-            lappend fills $pin $activity
-        }
-        lappend pending [list [get_nets -of_objects $output] $activity $gated]
     }
 }
-foreach {pin activity} $fills {
-    lassign $activity density duty
-    set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
-}
-set filled_pins [expr {[llength $fills] / 2}]
 if {![llength $gates] && ![llength $tree_above]} { error "power report: no clock network found below the clock ports" }
 
 # POWER BY GROUP
@@ -121,9 +169,11 @@ puts $report "corner typ_1p20V_25C"
 puts $report "database $::env(POWER_DB)"
 puts $report "parasitics [expr {$::env(POWER_SPEF) ne "" ? $::env(POWER_SPEF) : "estimated from placement"}]"
 puts $report "activity $saif (scope $saif_scope)"
+puts $report "activity_duration $duration x [lindex [regexp -inline {\(TIMESCALE ([^)]*)\)} $header] 1]"
+puts $report [format "activity_nets %d of %d found, X for %.1f%% of their time" $nets_found $nets_read \
+    [expr {100.0 * $unknown_share}]]
 puts $report [format "annotated_pins %d of %d (%.1f%%)" $pin_annotated $pin_total [expr {100.0 * $annotated_share}]]
-puts $report "clock_pins_filled $filled_pins"
-puts $report "clock_gates_unannotated $unannotated_gates"
+puts $report "clock_loads_at_timer_rate $timer_loads of $clock_loads"
 puts $report ""
 puts $report $heading
 puts $report [power_row clock_network [group_values Clock]]
