@@ -133,23 +133,19 @@ $(VIEW_PARASITICS_ECO)/slow_1p08V_125C.spef: $(BUILD)/eco_extraction.inputs
 views-eco: $(ECO_BUILD)/8_eco.gds $(ECO_BUILD)/8_eco.odb $(VIEW_PARASITICS_ECO)/slow_1p08V_125C.spef
 	$(call write_views,$(ECO_BUILD)/8_eco,$(ECO_BUILD)/views,constraints/fap_eco.sdc,$(VIEW_PARASITICS_ECO))
 
-VIEW_PARASITICS_COMPACT := $(COMPACT_BUILD)/extraction/parasitics
-INPUTS_compact_extraction := $(COMPACT_BUILD)/7_final.def signoff/fap_compact.toml signoff/fap_common.toml \
-                             signoff/fap_compact.limits.toml signoff/fap_compact_power.toml
-$(VIEW_PARASITICS_COMPACT)/slow_1p08V_125C.spef: $(BUILD)/compact_extraction.inputs
-	$(call signoff_extraction,signoff/fap_compact.toml,$(COMPACT_BUILD)/extraction,$(COMPACT_BUILD)/logs/8_extraction.log)
+# $(call derivative_views,NAME,BUILD,CONFIGURATION,STAMP,SUFFIX): a derivative's extraction and views
+define derivative_views
+VIEW_PARASITICS_$(5) := $(2)/extraction/parasitics
+INPUTS_$(4)_extraction := $(2)/7_final.def signoff/$(3).toml signoff/fap_common.toml signoff/$(3).limits.toml \
+    signoff/$(3)_power.toml
+$(2)/extraction/parasitics/slow_1p08V_125C.spef: $(BUILD)/$(4)_extraction.inputs
+	$$(call signoff_extraction,signoff/$(3).toml,$(2)/extraction,$(2)/logs/8_extraction.log)
 
-views-compact: $(COMPACT_BUILD)/7_final.gds $(COMPACT_BUILD)/7_final.odb $(VIEW_PARASITICS_COMPACT)/slow_1p08V_125C.spef
-	$(call write_views,$(COMPACT_BUILD)/7_final,$(COMPACT_BUILD)/views,constraints/fap_eco.sdc,$(VIEW_PARASITICS_COMPACT))
-
-VIEW_PARASITICS_LOW_POWER := $(LOW_POWER_BUILD)/extraction/parasitics
-INPUTS_low_power_extraction := $(LOW_POWER_BUILD)/7_final.def signoff/fap_low_power.toml signoff/fap_common.toml \
-                               signoff/fap_low_power.limits.toml signoff/fap_low_power_power.toml
-$(VIEW_PARASITICS_LOW_POWER)/slow_1p08V_125C.spef: $(BUILD)/low_power_extraction.inputs
-	$(call signoff_extraction,signoff/fap_low_power.toml,$(LOW_POWER_BUILD)/extraction,$(LOW_POWER_BUILD)/logs/8_extraction.log)
-
-views-low-power: $(LOW_POWER_BUILD)/7_final.gds $(LOW_POWER_BUILD)/7_final.odb $(VIEW_PARASITICS_LOW_POWER)/slow_1p08V_125C.spef
-	$(call write_views,$(LOW_POWER_BUILD)/7_final,$(LOW_POWER_BUILD)/views,constraints/fap_eco.sdc,$(VIEW_PARASITICS_LOW_POWER))
+views-$(1): $(2)/7_final.gds $(2)/7_final.odb $(2)/extraction/parasitics/slow_1p08V_125C.spef
+	$$(call write_views,$(2)/7_final,$(2)/views,constraints/fap_eco.sdc,$(2)/extraction/parasitics)
+endef
+$(eval $(call derivative_views,compact,$(COMPACT_BUILD),fap_compact,compact,COMPACT))
+$(eval $(call derivative_views,low-power,$(LOW_POWER_BUILD),fap_low_power,low_power,LOW_POWER))
 
 # SIGN-OFF
 # Revisions A and B and the two derivatives from a clean checkout, then the whole sign-off of each, one after the
