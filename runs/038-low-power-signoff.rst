@@ -73,6 +73,120 @@ slow rose by 0.34 ns over the first structure, as the review foresaw, and the vi
 (doc/integration.rst). The equivalence check (rtl) again rests 2,333 of 79,537 compare points on 20,000 random
 cycles and compares with scan_en at 0; the project's own proof of the routed netlist (eqcheck) is complete.
 
+.. image:: ../doc/low_power_layout.png
+   :width: 480
+
+The picture (doc/low_power_layout.png) is drawn by flow/picture.py from this layout's GDS (``make
+low-power-picture``).
+
+Clock report, side by side
+--------------------------
+
+From ``make clock-compare`` (checks/clock_compare.py) on the clock reports of both routed layouts
+(``make checks-compact checks-low-power``, which also passed the hold area, region density and scan flush of 16
+chains), each on its own calibrated extraction, one session a corner:
+
+.. list-table:: Clock trees
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - figure
+     - compact
+     - low power
+   * - clock buffers above the gates
+     - 1149
+     - 787
+   * - clock buffers above the gates, sg13g2_buf_2
+     - 487
+     - 482
+   * - clock buffers above the gates, sg13g2_buf_4
+     - 69
+     - 52
+   * - clock buffers above the gates, sg13g2_buf_8
+     - 502
+     - 165
+   * - clock buffers above the gates, sg13g2_buf_16
+     - 91
+     - 88
+   * - clock buffers below the gates
+     - 2946
+     - 3313
+   * - clock buffers below the gates, sg13g2_buf_2
+     - 166
+     - 2950
+   * - clock buffers below the gates, sg13g2_buf_4
+     - 11
+     - 354
+   * - clock buffers below the gates, sg13g2_buf_8
+     - 46
+     - 5
+   * - clock buffers below the gates, sg13g2_buf_16
+     - 2723
+     - 4
+   * - clock gates
+     - 2807
+     - 973
+   * - tree cell area (um²)
+     - 234235.4
+     - 75223.2
+   * - other loads of the tree
+     - none
+     - none
+   * - slow, clk insertion min (ns)
+     - 1.601
+     - 1.822
+   * - slow, clk insertion mean (ns)
+     - 1.734
+     - 2.034
+   * - slow, clk insertion max (ns)
+     - 1.945
+     - 2.228
+   * - slow, clk register skew (ns)
+     - 0.344
+     - 0.405
+   * - slow, aclk offset from clk (ns)
+     - +0.096
+     - +0.090
+   * - slow, macro lead min (ns)
+     - 0.345
+     - 0.327
+   * - slow, macro lead max (ns)
+     - 0.494
+     - 0.453
+   * - slow, worst clock transition (ns)
+     - 0.268
+     - 0.398
+   * - slow, clock report
+     - PASS
+     - PASS
+   * - fast, clk insertion min (ns)
+     - 0.702
+     - 0.815
+   * - fast, clk insertion mean (ns)
+     - 0.794
+     - 0.914
+   * - fast, clk insertion max (ns)
+     - 0.907
+     - 1.032
+   * - fast, clk register skew (ns)
+     - 0.205
+     - 0.218
+   * - fast, aclk offset from clk (ns)
+     - +0.034
+     - +0.049
+   * - fast, macro lead min (ns)
+     - 0.126
+     - 0.115
+   * - fast, macro lead max (ns)
+     - 0.225
+     - 0.196
+   * - fast, worst clock transition (ns)
+     - 0.184
+     - 0.246
+   * - fast, clock report
+     - PASS
+     - PASS
+
 What went unchecked
 -------------------
 
