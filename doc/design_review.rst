@@ -255,6 +255,68 @@ been tried on the compact derivative's placed database before the review, and th
        former gate's registers, which meets the edge within the power goal.
      - clocks of runs/034-low-power-signoff.rst; runs/036 and runs/038 for the second structure
 
+Results of the first structure
+------------------------------
+
+The low-power derivative's first structure was reviewed after its whole sign-off (runs 031 to 035, the section,
+the README and the layout picture), before the second structure was planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Merging gates was rejected on a count of loads, while the section's own figures (a gate 3.9 µW, a buffer
+       behind it 0.6 to 0.8 µW, a full-rate sink on the tree above) favour it, and the number of enables among
+       the 2,807 gates was not given.
+     - serious
+     - The section gives the gates per enable (374 enables) and merges gates of one enable that lie close.
+     - runs/036 and runs/038: 973 gates, 111.0 mW
+   * - Placement was not used: the registers of one gate lie up to 2,260 µm apart.
+     - serious
+     - Named as the second attempt, to run only if merging missed. Merging met every bar, so it was not tried;
+       a gate's registers spread over more than 200 µm are split into parts, each with its own buffer.
+     - the plan's section (Outcome)
+   * - The routed macro correction picked nets by estimate and kept moves that made a lead worse, and stopped
+       the flow twice.
+     - serious
+     - Moves are judged on the re-extracted wires and undone when they do no good; a buffer resize is the
+       fallback; the stage stops outside the window.
+     - make check-macro-window-bad; runs/036 and runs/038 (no move needed)
+   * - The targets table left out the 150 ps clock edge at typical.
+     - serious
+     - The table lists every sign-off bar that the tree touches, with the flow's target and margin.
+     - the plan's section; sign-off clocks in runs/038 (97.4 ps)
+   * - Skew 0.463 ns against the 0.25 ns aim; leaves of different kinds are misjudged by up to 0.15 ns.
+     - minor
+     - Every gated leaf is now a gate and a buffer. Skew fell to 0.410 ns at sign-off and stays over the aim,
+       which is no sign-off bar; the port-register item passes at 0.185 ns.
+     - runs/038; open in the README
+   * - The flow's power report gave no figure, and was tried only in Verilator.
+     - minor
+     - Activity from the team's simulator over the whole workload; the report agrees with sign-off on the clock
+       network, logic and macros, and reads the registers 40% under, cause not found.
+     - runs/037; open in the README
+   * - CI took 43 minutes, partly because the low-power derivative placed again a placement identical to the
+       compact derivative's.
+     - minor
+     - The low-power derivative starts from the compact derivative's placed database; revision B's ECO and the
+       mutants run beside the layout flows.
+     - the CI record after release 1.2
+   * - repair.tcl extracted twice with no change between; balance_leaves returned an unused value;
+       retap_subtree_gates repeats the tree stage's macro-buffer steps; the Makefile near-copied the
+       derivatives' extraction and views rules.
+     - minor
+     - The second extraction and the return value are gone, the Makefile rules come from one template (same
+       commands under make -n). The macro-buffer steps are left apart, since sharing them would change the
+       compact derivative's tree stage, whose layout must stay release 1.1's byte for byte.
+     - the compact derivative rebuilt after these changes to its release checksum; for the low-power derivative
+       they came with the second structure, so there is no layout from before them to compare, only the trial
+       layout of runs/036 that make rebuilt byte for byte (runs/038)
+
 Second structure of the low-power derivative
 --------------------------------------------
 
