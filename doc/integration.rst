@@ -506,48 +506,46 @@ Low-power derivative
 --------------------
 
 The low-power derivative (fap_low_power) is the compact derivative with a clock tree that ends at the clock
-gates, for 10% less power on the workload. Its RTL, netlist, outline, pins, supply straps, feed points, port
-budgets and figures are the compact derivative's, and so is its placement, byte for byte. Its sign-off
-configuration is signoff/fap_low_power.toml, and it is built in build/low_power (``make low-power``).
-
-It is not signed off. Its whole sign-off (runs/034-low-power-signoff.rst) passed every check but one: the clock
-edge at 4,226 of the 25,099 register clock pins is slower than sign-off's 150 ps at the typical corner, up to
-183 ps. Take the compact derivative wherever a signed-off block is needed. The low-power derivative shows what
-the power recovery gives, and its tree is the starting point of the next stepping.
+gates, whose gates of one enable are merged where they lie close and drive only buffers, for 19% less power on the
+workload. Its RTL, netlist, outline, pins, supply straps, feed points, port budgets and figures are the compact
+derivative's, and so is its placement, byte for byte. Its sign-off configuration is signoff/fap_low_power.toml,
+and it is built in build/low_power (``make low-power``). It is signed off (runs/038-low-power-signoff.rst) and
+ships in release 1.2 (runs/039-release-1.2.rst).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 034)
+   * - figure (runs 038 and 039)
      - compact derivative
      - low-power derivative
    * - power, test=workload, typical
      - 136.3 mW
-     - 121.9 mW
+     - 111.0 mW
    * - clock network power
      - 49.9 mW
-     - 36.2 mW
+     - 25.2 mW
    * - setup slack, slow, func
      - +0.480 ns
-     - +0.269 ns
+     - +0.258 ns
    * - hold slack at 60 ps, fast / slow
      - +0.058 / +0.161 ns
-     - +0.074 / +0.294 ns
-   * - clock insertion, mean at slow (sign-off)
-     - 1.734 ns
-     - 1.785 ns
+     - +0.067 / +0.270 ns
+   * - clock latency at slow (sign-off)
+     - 1.825 ns
+     - 2.121 ns
    * - clock slew at the registers, typical
      - 117 ps
-     - 183 ps (limit 150)
-   * - static IR drop, VDD
+     - 97 ps
+   * - static IR drop, worst rail
      - 0.090%
-     - 0.090%
+     - 0.120%
 
-Against the compact derivative it differs in the clock tree (1,645 buffers in place of 4,095, 112,019 µm² of
-tree cells in place of 234,235), the insertion delay and so the timing views, and the power. The SoC sees the
-insertion as a shift of the Liberty view's clock-to-output at res_data and of setup and hold at every input. The
-views of ``make views-low-power`` (build/low_power/views), read back as those of the other layouts, agree with
-the derivative's own database within 1 ps at the results port:
+Against the compact derivative it differs in the clock tree (973 gates in place of 2,807, 4,100 buffers in place
+of 4,095, 75,223 µm² of tree cells in place of 234,235), the insertion delay and so the timing views, and the
+power. Every gated register sits behind a gate and a buffer, so the insertion is about 0.3 ns longer. The SoC
+sees it as a shift of the Liberty view's clock-to-output at res_data and of setup and hold at every input. The
+views of ``make views-low-power`` (build/low_power/views), read back as those of the other layouts, agree with the
+derivative's own database within 1 ps at the results port (release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -557,10 +555,10 @@ the derivative's own database within 1 ps at the results port:
      - low-power derivative
    * - clock-to-output, res_data (worst bit)
      - 2.572 / 1.651 / 1.122 ns
-     - 2.659 / 1.688 / 1.131 ns
+     - 2.807 / 1.813 / 1.240 ns
    * - clock-to-output, res_valid
      - 2.506 / 1.615 / 1.101 ns
-     - 2.626 / 1.669 / 1.120 ns
+     - 2.708 / 1.755 / 1.201 ns
    * - setup at res_ready
      - -0.537 / -0.315 / -0.183 ns
-     - -0.470 / -0.261 / -0.156 ns
+     - -0.457 / -0.282 / -0.177 ns

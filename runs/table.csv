@@ -53,3 +53,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 036-low-power-merged-gates,low_power tree stage on estimates,0.558,0.000,0.080,,,2687003
 036-low-power-merged-gates,low_power routed,0.188,0.000,0.087,,0,2720007
 038-low-power-signoff,signoff low_power,0.258,0.000,0.056,,0,2720007
+039-release-1.2,signoff release c948d08 (4 layouts pass),,,,,,
