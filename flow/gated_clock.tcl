@@ -251,7 +251,7 @@ proc retap_subtree_gates {nets} {
 proc mend_register_edges {limit} {
     set registers {}
     foreach pin [all_registers -clock_pins] { dict set registers [get_full_name $pin] 1 }
-    set cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set cells $::clock_tree_buffers
     set resized {}
     set worst 0.0
     foreach driver [get_cells -quiet {gated_clock_* clkbuf_*}] {
