@@ -41,7 +41,12 @@ set_keep_registers
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
 # DESIGN
-read_rtl -top $top {*}$sources
+# Macros of a revision, such as FAP_NO_PEAK_IRQ=1, come from SYNTH_DEFINES.
+set define_options {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) { lappend define_options -define $define }
+}
+read_rtl -top $top {*}$define_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages

@@ -12,6 +12,11 @@ ROUTER = laypnr -exit -no_splash -threads $(THREADS)
 REFERENCE = gatesyn ref --threads $(THREADS)
 EQUIVALENCE = eqcheck --config
 
+# revision C: the RTL's macro, for its synthesis and its reference
+REVISION_C_DEFINES := FAP_NO_PEAK_IRQ=1
+SYNTHESIZE_REVISION_C = SYNTH_DEFINES="$(REVISION_C_DEFINES)" $(SYNTHESIZE)
+REFERENCE_REVISION_C = $(REFERENCE) $(foreach define,$(REVISION_C_DEFINES),-D $(define))
+
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
 
 # workload activity: $(call ACTIVITY_SIM,SAIF,SCOPE,FROM_PS,WORK_DIR) --top TOP SOURCES... +PLUSARGS
