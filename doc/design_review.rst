@@ -375,3 +375,79 @@ verdict and clock report only, before the first tree of the new structure.
      - minor
      - The row gives sign-off's port-register item as the bar and the skew as the plan's aim only.
      - sign-off clocks of the trial layout, port-register skew 0.185 ns (runs/036)
+
+Spare cells and revision C
+--------------------------
+
+The section was reviewed with the statement of work, the limits of both levels, sign-off's help on the frozen,
+equivalence and closing topics, run 038, and the placed and routed databases of the compact and low-power
+derivatives, before the first sign-off of either level. The reviewer ran no timing; the hold figures are from
+run 038's arrivals and the Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Spare flops take "the reset of the nearest register", but 22,644 of the 24,884 clk registers have no
+       reset (RESET_B on a tie cell); for 58 of 63 grid clusters, that of the one beside the register file
+       included, the nearest register has none, and caught[3] would not reset with the core.
+     - serious
+     - Each spare flop takes a branch of its own clock's synchronized reset, found by tracing reset nets back to
+       the synchronizer. The ECO checks that each flop it takes has the clock and reset sources of the register
+       it stands beside.
+     - the spare stage's log (2,240 core and 213 AXI reset registers found); equiv and rtl of revision C's
+       sign-off (reset item)
+   * - The 150 µm bar for aclk spares cannot be met by one cluster: the aclk domain has 215 registers (81 behind
+       its gates), over 580 by 465 µm, and one cluster leaves 604 µm; two leave 405 µm.
+     - serious
+     - Three register-file clusters, placed around the aclk registers by the farthest-register rule, and a bar
+       of 350 µm from every aclk register, as for the other kinds; the counts were recomputed (1,758 cells,
+       1.22%).
+     - make check-spare-reach (aclk flops 283 µm); make check-spare-reach-bad
+   * - "A path shorter than the hold uncertainty takes the delay cell" never applies: clock-to-output alone is
+       0.147 ns at fast. The risk is leaf skew: caught[3] on the earliest clk leaf against the aclk mean leaves
+       about 20 ps of hold beyond the uncertainty. The delay cell was given as 0.28 ns at slow; it is 0.58 to
+       0.78 ns.
+     - serious
+     - The ECO times every new register input at both corners on the extracted wires and puts the cluster's
+       delay cell in front of each with less than 80 ps, then routes again; delay figures corrected.
+     - the ECO's new-path report and hold of revision C's sign-off
+   * - The statement of work asks for an ECO's RTL and test change as a patch in eco/ applied to a copy; the
+       plan edits the RTL, the synthesis script and the bench in place behind a macro.
+     - serious
+     - Not taken. The job asks for the change behind a setting in the specification, model and RTL, so that
+       every level rebuilds from one checkout and the bench, coverage and mutants run on both revisions. The
+       frozen levels are held by their checksums instead: the synthesis without the macro is byte-identical to
+       release 1.2's, and CI checks the released DEFs.
+     - CI's release checksums; the synthesis checksum in the record of revision C
+   * - A window applied at edge 1 or 2 of a core reset is lost: the reset clears caught[3] before aclk takes it.
+     - minor
+     - The interface specification says such a window may be lost.
+     - test=reset_core
+   * - The population is not derived from an event bit, which needs two flops in two domains; revision C would
+       use both a21oi and both and2 within reach of the register file.
+     - minor
+     - The section derives the register-file clusters from two event bits: three clusters with two clk and
+       two aclk flops each.
+     - the ECO's spare report (spares used by kind and distance)
+   * - No diode can be added in a metal-only change, and a 600 µm wire on one layer has an antenna ratio of 400
+       to 650.
+     - minor
+     - Every cluster holds an open sg13g2_antennanp; the ECO checks antennas on the detailed wires and stops on a
+       violation.
+     - the ECO's antenna report and revision C's sign-off (antenna)
+   * - The reason for clocked flops said the leaves are at the fanout limit; 240 of 670 clk leaf nets have room.
+       The spare clock pins count in the clock edge at typical.
+     - minor
+     - Reasons restated: a metal-only change can neither resize nor rebalance a leaf; the clock pins are sized
+       for like any other.
+     - sign-off clocks of fap_spare
+   * - Nothing holds fap_spare's setup and register skew to the low-power derivative's.
+     - minor
+     - The sign-off records of both levels compare setup, skew, power and utilization with run 038. No flow check
+       was added, since the flow's own slack moves by a few picoseconds between layouts with no change of path.
+     - the records of fap_spare and revision C

@@ -193,6 +193,31 @@ res_eol, one for each line, in line order and ahead of any word of a later
 line, as entries become free. Every line taken therefore ends with exactly one
 res_eol.
 
+Invalid peaks (revision C)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C adds IRQ_STATUS.no_peak. It is set when the tracker applies the
+peak of a window that is not valid, as defined in the specification under
+Peak search and Carrier tracker: the power at the peak is under the
+threshold, the search band is empty (band_lo greater than band_hi), or the
+window holds a padded pixel. Every such window sets it, each valid one
+leaves it as it is, and so does a window that the tracker never applies
+because the core was reset first. A window applied at edge 1 or 2 of a core
+reset (numbered as under Resets), or while the AXI side is in reset, may be
+lost, since the reset clears the bit's catch register or the bit itself. The bit is set by the second aclk edge
+after the clk edge at which the tracker applies the window's peak. Every
+window of a line is applied before the line's res_eol word is transferred,
+so a read whose address is taken four clk cycles or more after that transfer
+shows the bit for every invalid window of the line.
+
+IRQ_ENABLE bit 3 enables no_peak into irq. The bit follows the rules of the
+other sticky bits, stated under Registers below.
+
+In every other layout IRQ_STATUS bit 3 and IRQ_ENABLE bit 3 read 0 and ignore
+writes, as all unlisted bits do. Software tells the revisions apart by
+writing 1 to IRQ_ENABLE bit 3 and reading it back. The RTL builds revision C
+when the macro FAP_NO_PEAK_IRQ is defined.
+
 AXI4-Lite slave
 ---------------
 
@@ -238,12 +263,12 @@ Registers
    * - 0x000C
      - IRQ_STATUS
      - R, write 1 to clear
-     - 0 in_overflow, 1 framing, 2 out_overflow
+     - 0 in_overflow, 1 framing, 2 out_overflow, 3 no_peak (revision C only)
      - 0
    * - 0x0010
      - IRQ_ENABLE
      - RW
-     - 2:0
+     - 2:0, and 3 in revision C only
      - 0
    * - 0x0014
      - BAND
