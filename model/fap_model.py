@@ -324,13 +324,49 @@ class LineResult:
 
 
 class Fap:
-    """The block's function across lines: tracker, previous-line-valid flag and phase line."""
+    """The block's function across lines: tracker, previous-line-valid flag and phase line.
 
-    def __init__(self, coef, ref, gain, carrier_init=64):
+    With no_peak_irq (revision C) it also lists the invalid windows of every line and keeps IRQ_STATUS.no_peak.
+    """
+
+    def __init__(self, coef, ref, gain, carrier_init=64, no_peak_irq=False):
         self.coef = list(coef)
         self.ref = list(ref)
         self.gain = list(gain)
+        self.no_peak_irq = no_peak_irq
+        self.no_peak = False
         self.core_reset(carrier_init)
+
+    # no_peak is cleared by aresetn or a write of 1, and kept by core reset
+    def register_reset(self):
+        self.no_peak = False
+
+    def clear_no_peak(self):
+        self.no_peak = False
+
+    def invalid_windows(self, windows):
+        """Indices of the windows whose peak the tracker applies as invalid; empty without no_peak_irq."""
+        if not self.no_peak_irq:
+            return []
+        return [result.w for result in windows if not result.peak_valid]
+
+    def peek_line(self, pixels, settings):
+        """Windows of a whole line from the current tracker state, with no change of state.
+
+        This serves a line that a core reset cuts short. The tracker may have applied any of its windows that
+        were complete before the reset, and none after.
+        """
+        line = LineResult()
+        line.settings = settings
+        line.windows = []
+        c = self.c
+        for w in range(WINDOWS):
+            first = HOP * w
+            result = process_window(pixels[first:first + WINDOW], self.coef, c, settings, w)
+            c = result.c_after
+            line.windows.append(result)
+        line.invalid_windows = self.invalid_windows(line.windows)
+        return line
 
     def core_reset(self, carrier_init):
         self.c = carrier_init << 8
@@ -366,6 +402,9 @@ class Fap:
         line.back_end = back_end(theta, self.ref, self.gain, self.v_prev, self.prev_valid)
         line.words = line.back_end.words
         line.c_after = self.c
+        line.invalid_windows = self.invalid_windows(line.windows)
+        if line.invalid_windows:
+            self.no_peak = True
         self.v_prev = line.back_end.v
         self.prev_valid = line.complete
         self.lines += 1

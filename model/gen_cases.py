@@ -250,24 +250,29 @@ def settings_word_changes(lines):
 
 
 def run_lines(lines, coef, ref, gain):
-    """Expected words (None for a lost line) and the tracker state after every line."""
-    fap = model.Fap(coef, ref, gain, lines[0].settings.carrier_init)
+    """Expected words (None for a lost line), the tracker state after every line, the line results and the
+    invalid-window mask of every line (bit w for window w), for revision C's no_peak."""
+    fap = model.Fap(coef, ref, gain, lines[0].settings.carrier_init, no_peak_irq=True)
     words = []
     centres = []
     results = []
+    masks = []
     for line in lines:
         if line.flags & CORE_RESET_BEFORE:
             fap.core_reset(line.settings.carrier_init)
         if line.flags & CORE_RESET_INSIDE:
+            invalid = fap.peek_line(line.pixels, line.settings).invalid_windows
             fap.core_reset(line.settings.carrier_init)
             words.append(None)
             results.append(None)
         else:
             result = fap.take_line(line.pixels, line.settings, line.taken(), line.kind == NO_EOL)
+            invalid = result.invalid_windows
             words.append(result.words)
             results.append(result)
         centres.append(fap.c)
-    return words, centres, results
+        masks.append(sum(1 << w for w in invalid))
+    return words, centres, results, masks
 
 
 # FILES
@@ -285,7 +290,7 @@ def read_hex(path):
 
 def write_scenario(folder, lines, coef, ref, gain):
     os.makedirs(folder, exist_ok=True)
-    words, centres, _ = run_lines(lines, coef, ref, gain)
+    words, centres, _, masks = run_lines(lines, coef, ref, gain)
     if any(line.kind == OVER_RATE for line in lines):
         if set(centres) != {lines[0].settings.carrier_init << 8}:
             raise ValueError("%s: the tracker moves in a scenario with an over-rate line" % folder)
@@ -298,6 +303,7 @@ def write_scenario(folder, lines, coef, ref, gain):
     write_hex(os.path.join(folder, "exp.hex"), [w for line_words in words if line_words for w in line_words], 8)
     write_hex(os.path.join(folder, "expn.hex"), [len(lines)], 2)
     write_hex(os.path.join(folder, "centre.hex"), centres, 4)
+    write_hex(os.path.join(folder, "nopeak.hex"), masks, 16)
 
 
 def settings_from_word(word):
@@ -331,9 +337,9 @@ def load_scenario(folder):
 
 
 def check_scenario(folder):
-    """Recompute exp.hex and centre.hex from a scenario's inputs. Returns a list of mismatch messages."""
+    """Recompute exp.hex, centre.hex and nopeak.hex from a scenario's inputs. Returns a list of mismatch messages."""
     lines, (coef, ref, gain) = load_scenario(folder)
-    words, centres, _ = run_lines(lines, coef, ref, gain)
+    words, centres, _, masks = run_lines(lines, coef, ref, gain)
     expected = [w for line_words in words if line_words for w in line_words]
     found = read_hex(os.path.join(folder, "exp.hex"))
     problems = []
@@ -346,6 +352,8 @@ def check_scenario(folder):
                         % (folder, len(mismatches), i, i % model.COLUMNS, found[i], expected[i]))
     if read_hex(os.path.join(folder, "centre.hex")) != centres:
         problems.append("%s: centre.hex differs from the model" % folder)
+    if read_hex(os.path.join(folder, "nopeak.hex")) != masks:
+        problems.append("%s: nopeak.hex differs from the model" % folder)
     return problems
 
 
@@ -404,6 +412,8 @@ All files are read with ``$readmemh`` and hold one hex value a line.
    * - centre.hex
      - the tracker's c (the CENTRE register) after the last window of each line, or carrier_init << 8 after a
        line lost to a core reset
+   * - nopeak.hex
+     - one 64-bit mask a line, bit w set when the peak of window w is invalid (revision C only)
 
 Line descriptor
 ---------------
@@ -465,6 +475,12 @@ only. Its scenario keeps the carrier exactly at bin 64 and carrier_init at 64, s
 the lines after it are exact wherever the cut falls. The expected words assume that the reference and gain
 memories hold ref.hex and gain.hex throughout, so a write while lines stream must write the value that the word
 already holds.
+
+The masks of nopeak.hex serve revision C, in which every invalid peak that the tracker applies sets
+IRQ_STATUS.no_peak. A window that holds a padded pixel, and the last window of a line without pix_eol, has no
+valid peak. For a line lost to a core reset the mask covers the whole line as if it were taken, and the tracker
+applies only those of its windows that are complete before the reset. For an over-rate line the windows from
+beat ``at`` on rest on the assumed cut, as its words do.
 
 Scenarios
 ---------
@@ -544,7 +560,7 @@ def main():
         settings_word_changes(lines)
         write_scenario(os.path.join(options.out, name), lines, coef, ref, gain)
         if options.verbose:
-            _, _, results = run_lines(lines, coef, ref, gain)
+            _, _, results, _ = run_lines(lines, coef, ref, gain)
             print(summary(name, lines, results))
         else:
             print("wrote", name)

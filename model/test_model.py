@@ -167,6 +167,56 @@ def test_cut_line_clears_flag_and_holds_tracker():
     assert not fap.prev_valid
 
 
+# REVISION C NO_PEAK
+
+def test_no_peak_setting_leaves_results():
+    settings = model.LineSettings(threshold=64)
+    plain = model.Fap(hann(), [0] * 2048, [16384] * 2048)
+    revision_c = model.Fap(hann(), [0] * 2048, [16384] * 2048, no_peak_irq=True)
+    for taken in (8192, 5000):
+        first = plain.take_line(fringe(3000), settings, taken=taken)
+        second = revision_c.take_line(fringe(3000), settings, taken=taken)
+        assert first.words == second.words and first.c_after == second.c_after
+        assert first.invalid_windows == [] and not plain.no_peak
+    assert revision_c.no_peak
+
+
+def test_no_peak_causes():
+    fap = model.Fap(hann(), [0] * 2048, [16384] * 2048, no_peak_irq=True)
+    valid = fap.take_line(fringe(3000), model.LineSettings(threshold=64))
+    assert valid.invalid_windows == [] and not fap.no_peak
+    below = fap.take_line(fringe(3000), model.LineSettings(threshold=65535))
+    assert below.invalid_windows == list(range(63)) and fap.no_peak
+    fap.clear_no_peak()
+    empty = fap.take_line(fringe(3000), model.LineSettings(band_lo=70, band_hi=50))
+    assert empty.invalid_windows == list(range(63)) and fap.no_peak
+    fap.clear_no_peak()
+    cut = fap.take_line(fringe(3000), model.LineSettings(threshold=64), taken=3000)
+    assert cut.invalid_windows == list(range(22, 63))
+    fap.clear_no_peak()
+    framed = fap.take_line(fringe(3000), model.LineSettings(threshold=64), framing_error=True)
+    assert framed.invalid_windows == [62] and fap.no_peak
+
+
+def test_no_peak_sticky():
+    fap = model.Fap(hann(), [0] * 2048, [16384] * 2048, no_peak_irq=True)
+    fap.take_line(fringe(3000), model.LineSettings(threshold=64), taken=5000)
+    assert fap.no_peak
+    fap.take_line(fringe(3000), model.LineSettings(threshold=64))
+    assert fap.no_peak
+    fap.core_reset(64)
+    assert fap.no_peak
+    fap.register_reset()
+    assert not fap.no_peak
+
+
+def test_peek_line_keeps_state():
+    fap = model.Fap(hann(), [0] * 2048, [16384] * 2048, carrier_init=60, no_peak_irq=True)
+    peeked = fap.peek_line(fringe(3000), model.LineSettings(threshold=65535))
+    assert peeked.invalid_windows == list(range(63))
+    assert fap.c == 60 << 8 and not fap.no_peak and fap.lines == 0
+
+
 if __name__ == "__main__":
     tests = [(name, function) for name, function in sorted(globals().items()) if name.startswith("test_")]
     failed = 0

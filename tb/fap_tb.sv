@@ -5,6 +5,7 @@ module fap_tb;
   localparam int BEATS = 4096;
   localparam int PIXELS = 8192;
   localparam int WORDS = 2048;
+  localparam int WINDOWS = 63;
   localparam int MAX_ERRORS = 20;
   localparam int LONGEST_STALL = 29;     // 33 places (FIFO, skid, port) less 4 words let in by the registered ready
 
@@ -36,6 +37,14 @@ module fap_tb;
   localparam logic [2:0] IRQ_IN_OVERFLOW = 3'b001;
   localparam logic [2:0] IRQ_FRAMING = 3'b010;
   localparam logic [2:0] IRQ_OUT_OVERFLOW = 3'b100;
+
+  // IRQ_STATUS.no_peak and IRQ_ENABLE bit 3 exist in revision C only, and read 0 in every other layout
+`ifdef FAP_NO_PEAK_IRQ
+  localparam bit REVISION_C = 1'b1;
+`else
+  localparam bit REVISION_C = 1'b0;
+`endif
+  localparam logic [31:0] IRQ_NO_PEAK = REVISION_C ? 32'h8 : 32'h0;
 
   // line kinds of the descriptors
   localparam int K_NORMAL = 0;
@@ -131,6 +140,7 @@ module fap_tb;
   logic [19:0] gain_mem [WORDS];
   logic [31:0] expn_mem [1];
   logic [19:0] centre_mem [MAX_LINES];
+  logic [67:0] no_peak_mem [MAX_LINES];  // invalid windows of a line, bit w for window w, read in revision C
   int exp_base [MAX_LINES];            // first word of a line in exp.hex, -1 for a line lost to core reset
 
   string test_name;
@@ -149,6 +159,8 @@ module fap_tb;
   int longest_stall;
   bit collide;
   bit clean_run;
+  bit no_peak_poll;
+  bit no_peak_resets;
   int lanes_built = 2;
 
   // options of single lines, for the run of the interface's extremes
@@ -489,6 +501,8 @@ module fap_tb;
         if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
           fail($sformatf("AXI slave in reset shows awready %0b wready %0b arready %0b bvalid %0b rvalid %0b",
                          s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+        if (irq !== 1'b0)
+          fail($sformatf("irq %b while the registers are in reset", irq));
         writes_open = 0;
         reads_open = 0;
         b_waiting = 0;
@@ -527,6 +541,7 @@ module fap_tb;
   int current_line = 0;
   int column = 0;
   longint eol_edge [MAX_LINES];
+  longint done_edge [MAX_LINES];       // edge of the res_eol transfer, or of the core reset that lost the line
   int beat_edge [MAX_LINES * BEATS];
   int compare_words [MAX_LINES];       // leading words of a line compared with exp.hex
   int drops_low = 0;               // words missing since the last core reset, both readings of a 0 line end
@@ -606,6 +621,7 @@ module fap_tb;
                      first_word_stall[current_line]));
     words_total += column + 1;
     eol_edge[current_line] = show_edge;
+    done_edge[current_line] = cycle;
     current_line++;
     column = 0;
   endfunction
@@ -620,6 +636,7 @@ module fap_tb;
       if (discard_armed) begin
         if (current_line < lines && exp_base[current_line] < 0) begin
           $display("NOTE line %0d: %0d words before the core reset discarded", current_line, column);
+          done_edge[current_line] = cycle;
           current_line++;
         end else if (column != 0) begin
           fail($sformatf("line %0d cut by a core reset that no descriptor asks for", current_line));
@@ -703,12 +720,14 @@ module fap_tb;
 
   // IRQ
   logic [2:0] sticky_expected = '0;
-  logic [2:0] irq_enable = '0;
+  logic [3:0] irq_enable = '0;
 
   bit irq_seen = 0;
 
+  // In revision C the end of a run enables no_peak into irq on purpose.
   always @(posedge clk) begin
-    if (cycle[0] && settled && clean_run && !axi_in_reset() && irq === 1'b1 && !irq_seen) begin
+    if (cycle[0] && settled && clean_run && !axi_in_reset() && irq === 1'b1 && !irq_seen &&
+        !(REVISION_C && irq_enable[3])) begin
       irq_seen = 1;
       fail($sformatf("irq high in a run without errors, while line %0d is sent", current_sent));
     end
@@ -743,7 +762,7 @@ module fap_tb;
 
   task automatic enable_block();
     axi_write(A_IRQ_ENABLE, 32'h7);
-    irq_enable = 3'h7;
+    irq_enable = 4'h7;
     axi_write(A_CTRL, 32'h1);
     axi_check(A_CTRL, 32'h1, "CTRL");
   endtask
@@ -885,6 +904,121 @@ module fap_tb;
     join_none
   endtask
 
+  // INVALID PEAKS
+  // A window's peak is applied after its last pixel, or the cut that pads it, and before its line's res_eol
+  // is transferred, and no_peak shows it at most four clk edges later. A read must therefore show no_peak
+  // after an invalid window of a finished line that came in after the last clear, and may show it only if
+  // some invalid window can have been applied since that clear began. Both bounds are 0 outside revision C.
+  longint no_peak_clear_start = 0;     // first edge at which the last clear or AXI reset can act
+  longint no_peak_clear_end = 0;       // edge by which it has acted
+  int no_peak_reads = 0;
+  int no_peak_set_reads = 0;
+  int no_peak_open_reads = 0;          // reads whose bounds allowed either value
+  int no_peak_clears = 0;
+
+  // edge at which window w of line n has all its pixels, the padding of a cut line from the cut on
+  function automatic longint window_ready_edge(int n, int w);
+    int last_beat;
+    last_beat = 64 * w + 127;
+    if (cut_line(n) && kind_of(n) != K_NO_EOL && last_beat > at_of(n))
+      last_beat = at_of(n);
+    return longint'(beat_edge[n * BEATS + last_beat]);
+  endfunction
+
+  // Over rate, the cut falls somewhere after beat `at`, so the windows from there on are known only to be
+  // padded or not. The last window is padded wherever the cut falls.
+  function automatic bit window_known(int n, int w);
+    return kind_of(n) != K_OVER_RATE || 64 * w + 127 < at_of(n) || w == WINDOWS - 1;
+  endfunction
+
+  // bounds for a read whose address is taken at edge `asked` and whose data is sampled by edge `answered`
+  function automatic void no_peak_bounds(input longint asked, input longint answered, output bit must,
+                                         output bit may);
+    longint ready;
+    bit lost;
+    bit invalid;
+    must = 0;
+    may = 0;
+    if (!REVISION_C)
+      return;
+    for (int n = 0; n < lines; n++) begin
+      lost = exp_base[n] < 0;
+      for (int w = 0; w < WINDOWS; w++) begin
+        invalid = no_peak_mem[n][w];
+        if (!invalid && window_known(n, w))
+          continue;
+        ready = window_ready_edge(n, w);
+        if (ready < answered && (done_edge[n] < 0 || done_edge[n] + 4 >= no_peak_clear_start) &&
+            !(lost && done_edge[n] >= 0 && ready >= done_edge[n]))
+          may = 1;
+        if (invalid && window_known(n, w) && !lost && done_edge[n] >= 0 && done_edge[n] + 4 <= asked &&
+            ready > no_peak_clear_end)
+          must = 1;
+      end
+    end
+  endfunction
+
+  // reads IRQ_STATUS and holds no_peak to its bounds
+  task automatic no_peak_read(output logic [31:0] status, input string when);
+    logic [1:0] response;
+    longint asked;
+    bit must;
+    bit may;
+    axi_lock();
+    axi_drive_point();
+    axi_read_present(A_IRQ_STATUS);
+    axi_read_finish(A_IRQ_STATUS, status, response, asked);
+    axi_unlock();
+    if (response !== OKAY)
+      fail($sformatf("AXI read of IRQ_STATUS %s: response %0d", when, response));
+    no_peak_bounds(asked, cycle, must, may);
+    no_peak_reads++;
+    no_peak_set_reads += status[3];
+    no_peak_open_reads += may && !must;
+    if (must && status[3] !== 1'b1)
+      fail($sformatf("IRQ_STATUS %h %s: no_peak clear after an invalid peak of a finished line", status, when));
+    if (!may && status[3] !== 1'b0)
+      fail($sformatf("IRQ_STATUS %h %s: no_peak set with no invalid peak since it was cleared", status, when));
+  endtask
+
+  // a write to IRQ_STATUS; one with bit 3 bounds the clear of no_peak
+  task automatic irq_status_write(input logic [31:0] data);
+    longint start;
+    start = cycle;
+    axi_write(A_IRQ_STATUS, data);
+    if (data[3]) begin
+      no_peak_clears++;
+      no_peak_clear_start = start;
+      no_peak_clear_end = cycle;
+    end
+  endtask
+
+  // While the lines stream, IRQ_STATUS is read at random times and no_peak cleared after a read that shows
+  // it, up to the last line, so that each line must set it anew. These clears fall at random against the
+  // tracker's updates. The ports do not show in which cycle the tracker applies a peak, so a clear in that
+  // very cycle, which must leave the bit set, cannot be aimed at, and a clear that wrongly wins there would
+  // pass unseen.
+  bit polling = 0;
+  bit poll_stop = 0;
+
+  task automatic fork_no_peak_poll();
+    polling = 1;
+    fork
+      begin
+        logic [31:0] status;
+        while (current_line < lines && !poll_stop) begin
+          clocks($urandom_range(40, 400));
+          if (current_line < lines && !poll_stop) begin
+            no_peak_read(status, $sformatf("while line %0d is sent", current_sent));
+            if (status[3] && current_sent + 1 < lines)
+              irq_status_write(32'h8);
+          end
+        end
+        polling = 0;
+      end
+    join_none
+  endtask
+
   // AXI RESET
   // A read of BAND is held from inside the reset through its release: it must not be taken
   // before the third aclk edge after the release, and must then be served with the default.
@@ -947,9 +1081,11 @@ module fap_tb;
     axi_lock();
     axi_drive_point();
     aresetn = 1'b0;
+    no_peak_clear_start = cycle;
     $display("NOTE aresetn low at edge %0d, line %0d sent", cycle, current_sent);
     repeat (2) axi_sample_point();
     axi_reset_release_check(A_BAND, 32'h0078_0008, "BAND");
+    no_peak_clear_end = cycle;
     axi_unlock();
     sticky_expected = '0;
     irq_enable = '0;
@@ -1217,6 +1353,18 @@ module fap_tb;
     for (int n = 0; n < MAX_LINES; n++)
       centre_mem[n] = 20'hF0000;
     $readmemh({path, "centre.hex"}, centre_mem, 0, lines - 1);
+    for (int n = 0; n < MAX_LINES; n++) begin
+      no_peak_mem[n] = 68'hF_0000_0000_0000_0000;
+      done_edge[n] = -1;
+    end
+    if (REVISION_C) begin
+      $readmemh({path, "nopeak.hex"}, no_peak_mem, 0, lines - 1);
+      for (int n = 0; n < lines; n++)
+        if (no_peak_mem[n][67:WINDOWS] != 0)
+          abort($sformatf("%snopeak.hex: entry %0d missing or wider than %0d bits", path, n, WINDOWS));
+    end
+    for (int i = 0; i < MAX_LINES * BEATS; i++)
+      beat_edge[i] = 32'h7FFF_FFFF;
     $readmemh({path, "coef.hex"}, coef_mem);
     $readmemh({path, "ref.hex"}, ref_mem);
     $readmemh({path, "gain.hex"}, gain_mem);
@@ -1249,6 +1397,8 @@ module fap_tb;
     measure = 0;
     inline_gaps = 0;
     collide = 0;
+    no_peak_poll = 0;
+    no_peak_resets = 0;
     case (test_name)
       "workload": begin
         ready_mode = READY_HIGH;
@@ -1259,7 +1409,15 @@ module fap_tb;
         ready_mode = READY_STALL;
         overflow_allowed = 1;
       end
-      "carrier_sweep": inline_gaps = 1;
+      "overrate": no_peak_poll = 1;
+      "carrier_sweep": begin
+        inline_gaps = 1;
+        no_peak_poll = 1;
+      end
+      "config_change": begin
+        no_peak_poll = 1;
+        no_peak_resets = 1;
+      end
       "axi_collide": begin
         collide = 1;
         axi_slow_ready = 1;
@@ -1361,7 +1519,17 @@ module fap_tb;
     axi_write(A_THRESHOLD, 32'hFFFF_FFFF);
     axi_check(A_THRESHOLD, 32'h0000_FFFF, "THRESHOLD written with ones");
     axi_write(A_IRQ_ENABLE, 32'hFFFF_FFF8);
+`ifdef FAP_NO_PEAK_IRQ
+    axi_check(A_IRQ_ENABLE, 32'h8, "IRQ_ENABLE written with unlisted ones");
+`else
     axi_check(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE written with unlisted ones");
+`endif
+    axi_write(A_IRQ_ENABLE, 32'hFFFF_FFFF);
+    axi_check(A_IRQ_ENABLE, 32'h7 | IRQ_NO_PEAK, "IRQ_ENABLE written with ones");
+    axi_write(A_IRQ_STATUS, 32'hFFFF_FFFF);
+    axi_check(A_IRQ_STATUS, 32'h0, "IRQ_STATUS written with ones");
+    axi_write(A_IRQ_ENABLE, 32'h0);
+    axi_check(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE written with zeros");
     begin
       logic [1:0] response;
       axi_lock();
@@ -1429,6 +1597,7 @@ module fap_tb;
     logic [31:0] status;
     logic [31:0] drops;
     logic [2:0] sticky;
+    logic no_peak;
 
     axi_check(A_LINE_COUNT, lines_taken, "LINE_COUNT");
     axi_read(A_DROP_COUNT, drops);
@@ -1449,31 +1618,79 @@ module fap_tb;
       fail($sformatf("STATUS %h at the end, expected idle", status));
 
     // sticky bits and irq
-    axi_read(A_IRQ_STATUS, status);
+    no_peak_read(status, "at the end");
     sticky = status[2:0];
-    if (status !== {29'd0, sticky_expected})
+    no_peak = status[3] & REVISION_C;
+    if ((status & ~IRQ_NO_PEAK) !== {29'd0, sticky_expected})
       fail($sformatf("IRQ_STATUS %h, expected %h", status, sticky_expected));
-    if (irq !== |(sticky & irq_enable))
-      fail($sformatf("irq %b with IRQ_STATUS %h and IRQ_ENABLE %h", irq, sticky, irq_enable));
+    if (irq !== |(status[3:0] & irq_enable))
+      fail($sformatf("irq %b with IRQ_STATUS %h and IRQ_ENABLE %h", irq, status[3:0], irq_enable));
     axi_write(A_IRQ_ENABLE, 32'h0);
     check_irq_within(1'b0, "IRQ_ENABLE cleared");
     axi_write(A_IRQ_ENABLE, 32'h7);
     check_irq_within(|sticky, "IRQ_ENABLE set");
     axi_write(A_IRQ_STATUS, {29'd0, sticky});
     check_irq_within(1'b0, "IRQ_STATUS cleared");
-    axi_check(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after write 1 to clear");
+    axi_check(A_IRQ_STATUS, {28'd0, no_peak, 3'd0}, "IRQ_STATUS after write 1 to clear");
+
+    // no_peak into irq, which IRQ_ENABLE bit 3 alone enables
+    irq_enable = 4'h8;
+    axi_write(A_IRQ_ENABLE, 32'hFFFF_FFFF);
+    axi_check(A_IRQ_ENABLE, 32'h7 | IRQ_NO_PEAK, "IRQ_ENABLE written with ones at the end");
+    check_irq_within(no_peak, "IRQ_ENABLE written with ones");
+    axi_write(A_IRQ_ENABLE, 32'h7);
+    check_irq_within(1'b0, "IRQ_ENABLE bit 3 cleared");
+    axi_write(A_IRQ_ENABLE, 32'h8);
+    axi_check(A_IRQ_ENABLE, IRQ_NO_PEAK, "IRQ_ENABLE written with bit 3 alone");
+    check_irq_within(no_peak, "IRQ_ENABLE written with bit 3 alone");
+    irq_status_write(32'h7);
+    check_irq_within(no_peak, "a write of 0 to IRQ_STATUS bit 3");
+    axi_check(A_IRQ_STATUS, {28'd0, no_peak, 3'd0}, "IRQ_STATUS after a write of 0 to bit 3");
+    if (no_peak_resets) begin
+      sticky_across_resets({28'd0, no_peak, 3'd0});
+    end else begin
+      irq_status_write(32'h8);
+      check_irq_within(1'b0, "IRQ_STATUS.no_peak cleared");
+      axi_check(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after write 1 to bit 3");
+      axi_write(A_IRQ_ENABLE, 32'h0);
+      irq_enable = '0;
+    end
+  endtask
+
+  // rst_n alone keeps IRQ_STATUS and IRQ_ENABLE, and with them irq; aresetn clears them
+  task automatic sticky_across_resets(input logic [31:0] kept);
+    if (REVISION_C && kept == 0)
+      fail("no invalid peak before the reset checks of no_peak");
+    core_reset_assert();
+    if (irq !== |kept)
+      fail($sformatf("irq %b in core reset with IRQ_STATUS %h and IRQ_ENABLE bit 3", irq, kept));
+    axi_check(A_IRQ_STATUS, kept, "IRQ_STATUS in core reset");
+    axi_check(A_IRQ_ENABLE, IRQ_NO_PEAK, "IRQ_ENABLE in core reset");
+    core_reset_release_with_access($urandom_range(0, WORDS - 1));
+    axi_check(A_IRQ_STATUS, kept, "IRQ_STATUS after core reset");
+    axi_check(A_IRQ_ENABLE, IRQ_NO_PEAK, "IRQ_ENABLE after core reset");
+    if (irq !== |kept)
+      fail($sformatf("irq %b after core reset with IRQ_STATUS %h and IRQ_ENABLE bit 3", irq, kept));
+    axi_reset_pulse(0);
   endtask
 
   // Before a line with a pixel port error, the bits so far are checked and cleared. The clear is the
   // last access before the line, so the line's own event must set its bit again.
   task automatic sticky_check_and_clear(int n);
     logic [31:0] status;
-    axi_read(A_IRQ_STATUS, status);
-    if (status !== {29'd0, sticky_expected})
+    no_peak_read(status, $sformatf("before line %0d", n));
+    if ((status & ~IRQ_NO_PEAK) !== {29'd0, sticky_expected})
       fail($sformatf("IRQ_STATUS %h before line %0d, expected %h", status, n, sticky_expected));
-    if (irq !== |(sticky_expected & irq_enable))
-      fail($sformatf("irq %b before line %0d with IRQ_STATUS %h and IRQ_ENABLE %h", irq, n, sticky_expected,
+    if (irq !== |({status[3], sticky_expected} & irq_enable))
+      fail($sformatf("irq %b before line %0d with IRQ_STATUS %h and IRQ_ENABLE %h", irq, n, status[3:0],
                      irq_enable));
+
+    // no_peak alone cleared, the others kept by their writes of 0
+    irq_status_write(32'h8);
+    no_peak_read(status, $sformatf("before line %0d, after a write of 8", n));
+    if ((status & ~IRQ_NO_PEAK) !== {29'd0, sticky_expected})
+      fail($sformatf("IRQ_STATUS %h before line %0d after a write of 8, expected %h", status, n,
+                     sticky_expected));
     axi_write(A_IRQ_STATUS, 32'h7);
     sticky_expected = '0;
   endtask
@@ -1526,6 +1743,8 @@ module fap_tb;
     responses_ready();
 
     power_up();
+    if (no_peak_poll)
+      fork_no_peak_poll();
     line_end = cycle;
     wait_after = 0;
     for (int n = 0; n < lines; n++) begin
@@ -1596,6 +1815,9 @@ module fap_tb;
     if (current_line < lines)
       fail($sformatf("results stop in line %0d after %0d words", current_line, column));
     wait_quiet();
+    poll_stop = 1;
+    while (polling)
+      clocks(1);
     final_checks();
 
     if (measure && lines >= 2) begin
@@ -1615,6 +1837,8 @@ module fap_tb;
     if (measure && !inline_gaps && latency_worst > ((lanes_built == 1) ? 1800 : 900))
       fail($sformatf("latency %0d cycles at line %0d column %0d, over the limit for %0d lanes", latency_worst,
                      latency_line, latency_column, lanes_built));
+    $display("NOTE no_peak: %0d reads, set in %0d, either value allowed in %0d, %0d writes of 1", no_peak_reads,
+             no_peak_set_reads, no_peak_open_reads, no_peak_clears);
     $display("NOTE %0d words taken, %0d dropped, %0d errors", words_total, drops_total, errors);
     if (errors == 0)
       $display("BENCH PASS");
