@@ -25,6 +25,9 @@ module fap_regfile #(
   input  logic        in_overflow,
   input  logic        framing,
   input  logic        out_overflow,
+`ifdef FAP_NO_PEAK_IRQ
+  input  logic        no_peak,
+`endif
 
   output logic        enable,
   output logic [6:0]  band_lo,
@@ -55,25 +58,36 @@ module fap_regfile #(
 
   // EVENT CATCH
   // An event pulse is held in clk until the next aclk edge, which ends the clk cycle in which aclken is high.
-  logic [2:0] events;
-  logic [2:0] caught;
+  // Revision C adds the invalid-peak event as bit 3.
+`ifdef FAP_NO_PEAK_IRQ
+  localparam int EVENTS = 4;
+`else
+  localparam int EVENTS = 3;
+`endif
 
+  logic [EVENTS-1:0] events;
+  logic [EVENTS-1:0] caught;
+
+`ifdef FAP_NO_PEAK_IRQ
+  assign events = {no_peak, out_overflow, framing, in_overflow};
+`else
   assign events = {out_overflow, framing, in_overflow};
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       caught <= '0;
     end else begin
-      caught <= events | (caught & {3{!aclken}});
+      caught <= events | (caught & {EVENTS{!aclken}});
     end
   end
 
   // REGISTERS
-  logic [2:0] irq_status;
-  logic [2:0] irq_enable;
-  logic [2:0] clear;
+  logic [EVENTS-1:0] irq_status;
+  logic [EVENTS-1:0] irq_enable;
+  logic [EVENTS-1:0] clear;
 
-  assign clear = (write && hit && index == IRQ_STATUS) ? wdata[2:0] : 3'd0;
+  assign clear = (write && hit && index == IRQ_STATUS) ? wdata[EVENTS-1:0] : '0;
 
   always_ff @(posedge aclk or negedge arst_n) begin
     if (!arst_n) begin
@@ -97,7 +111,7 @@ module fap_regfile #(
             enable <= wdata[0];
           end
           IRQ_ENABLE: begin
-            irq_enable <= wdata[2:0];
+            irq_enable <= wdata[EVENTS-1:0];
           end
           BAND: begin
             band_lo <= wdata[6:0];
@@ -125,8 +139,8 @@ module fap_regfile #(
       ID: rdata = {24'h464150, 8'(LANES)};
       CTRL: rdata = {31'd0, enable};
       STATUS: rdata = {29'd0, line_active, idle, core_in_reset};
-      IRQ_STATUS: rdata = {29'd0, irq_status};
-      IRQ_ENABLE: rdata = {29'd0, irq_enable};
+      IRQ_STATUS: rdata = 32'(irq_status);
+      IRQ_ENABLE: rdata = 32'(irq_enable);
       BAND: rdata = {9'd0, band_hi, 9'd0, band_lo};
       TRACK: rdata = {9'd0, ref_bin, 1'b0, carrier_init, 5'd0, track_shift};
       THRESHOLD: rdata = {16'd0, threshold};

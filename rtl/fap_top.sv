@@ -165,6 +165,9 @@ module fap_top #(
   logic [6:0]            trk_centre;
   logic [7:0]            trk_applied;
   logic [14:0]           trk_c;
+`ifdef FAP_NO_PEAK_IRQ
+  logic                  trk_no_peak;
+`endif
 
   fap_tracker #(
     .LANES (LANES)
@@ -182,6 +185,10 @@ module fap_top #(
     .trk_centre   (trk_centre),
     .trk_applied  (trk_applied),
     .trk_c        (trk_c)
+`ifdef FAP_NO_PEAK_IRQ
+    ,
+    .trk_no_peak  (trk_no_peak)
+`endif
   );
 
   // LANES
@@ -394,6 +401,9 @@ module fap_top #(
     .in_overflow   (in_overflow),
     .framing       (framing),
     .out_overflow  (out_overflow),
+`ifdef FAP_NO_PEAK_IRQ
+    .no_peak       (trk_no_peak),
+`endif
     .enable        (enable),
     .band_lo       (band_lo),
     .band_hi       (band_hi),

@@ -18,6 +18,10 @@ module fap_tracker #(
   output logic [6:0]             trk_centre,
   output logic [7:0]             trk_applied,
   output logic [14:0]            trk_c
+`ifdef FAP_NO_PEAK_IRQ
+  ,
+  output logic                   trk_no_peak
+`endif
 );
 
   localparam logic [1:0] LAST_LANE = 2'(LANES - 1);
@@ -115,6 +119,11 @@ module fap_tracker #(
   end
 
   assign trk_c = c;
+
+`ifdef FAP_NO_PEAK_IRQ
+  // An invalid peak is applied without changing c.
+  assign trk_no_peak = diff_valid && !diff_ok;
+`endif
 
   // ROUND AND CLAMP
   logic [7:0]  k_raw;
