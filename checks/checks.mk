@@ -19,12 +19,13 @@ HOLD_BEFORE ?=
 
 .PHONY: check-macro-window-bad checks-compact check-flow-compact checks-low-power check-flow-low-power checks checks-bad check-flow check-flow-bad check-assertions check-assertions-bad check-scan check-reset check-clock check-hold-area check-eco-forecast check-density check-grid checks-eco check-flow-eco check-views \
         check-views-bad check-flow-eco-bad check-grid-bad check-scan-bad check-reset-bad check-clock-bad clock-compare \
-        check-clock-compare-bad check-hold-area-bad check-eco-forecast-bad check-density-bad check-calibration-bad
+        check-clock-compare-bad check-hold-area-bad check-eco-forecast-bad check-density-bad check-calibration-bad \
+        checks-spare check-flow-spare check-spare-reach check-spare-reach-bad checks-revc check-flow-revc
 
 checks: check-assertions check-flow check-scan check-reset check-clock check-hold-area check-eco-forecast check-density
 checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-clock-compare-bad \
             check-hold-area-bad check-eco-forecast-bad check-density-bad check-grid-bad check-flow-eco-bad check-views-bad \
-            check-calibration-bad
+            check-calibration-bad check-spare-reach-bad
 
 check-clock check-eco-forecast check-clock-bad check-macro-window-bad: THREADS = 4
 
@@ -158,8 +159,9 @@ check-flow-eco-bad:
 # The same checks on a derivative's routed layout, with its own settings. Its routed wires are extracted once a
 # corner, so the clock report reads the SPEF of the corner that it times.
 derivative_checks = $(MAKE) check-hold-area check-density check-clock check-scan CHECKS=build/checks-$(1) \
-    FLOW_DERIVATIVE="$(3)" HOLD_DEF=$(2)/7_final.def PLACED_DEF=$(2)/7_final.def CLOCK_DB=$(2)/7_final.odb \
-    CLOCK_SPEF=$(2)/7_final_@CORNER@.spef SCAN_NETLIST=$(2)/7_final.v
+    FLOW_DERIVATIVE="$(3)" HOLD_DEF=$(2)/$(or $(4),7_final).def PLACED_DEF=$(2)/$(or $(4),7_final).def \
+    CLOCK_DB=$(2)/$(or $(4),7_final).odb CLOCK_SPEF=$(2)/$(or $(4),7_final)_@CORNER@.spef \
+    SCAN_NETLIST=$(2)/$(or $(4),7_final).v
 
 checks-compact: check-flow-compact
 	$(call derivative_checks,compact,$(COMPACT_BUILD),$(COMPACT_SETTINGS))
@@ -173,6 +175,29 @@ checks-low-power: check-flow-low-power
 check-flow-low-power:
 	python3 checks/flow_result.py --reports $(LOW_POWER_BUILD)/reports --name fap_low_power
 
+checks-spare: check-flow-spare check-spare-reach
+	$(call derivative_checks,spare,$(SPARE_BUILD),$(SPARE_SETTINGS))
+
+check-flow-spare:
+	python3 checks/flow_result.py --reports $(SPARE_BUILD)/reports --name fap_spare
+
+# Revision C: the ECO's reports with no cell added, removed, resized or moved, and the same checks
+checks-revc: check-flow-revc
+	$(call derivative_checks,revc,$(REVC_BUILD),$(SPARE_SETTINGS),8_eco)
+
+check-flow-revc:
+	python3 checks/flow_result.py --reports $(REVC_BUILD)/reports --stage 8_eco --name fap_metal_eco \
+	    $(foreach figure,cells_added cells_removed cells_resized cells_moved,--most $(figure)=0)
+
+# SPARE CELLS
+# The reach of each kind of spare on the placed layout, against the bars of flow/spare_cells.tcl
+check-spare-reach:
+	python3 checks/spare_reach.py --def $(SPARE_BUILD)/4_place.def $(foreach file,flow/config.tcl $(SPARE_SETTINGS),--config $(file))
+
+check-spare-reach-bad:
+	checks/expect_failure.sh tests/cases/spare_reach_bad/expected.txt -- \
+	    python3 checks/spare_reach.py --def tests/cases/spare_reach_bad/placed.def --config tests/cases/spare_reach_bad/settings.tcl
+
 # HAND-OFF VIEWS READ BACK
 # Each revision's views folder, read back against its own routed database, after make views.
 check-views check-views-bad: THREADS = 4
@@ -184,6 +209,10 @@ check-views:
 	    $(COMPACT_BUILD)/7_final.odb $(CHECKS)/views_compact
 	ROUTER="$(ROUTER)" PYTHON_EXE="$(PYTHON_EXE)" checks/views_readback.sh $(LOW_POWER_BUILD)/views \
 	    $(LOW_POWER_BUILD)/7_final.odb $(CHECKS)/views_low_power
+	ROUTER="$(ROUTER)" PYTHON_EXE="$(PYTHON_EXE)" checks/views_readback.sh $(SPARE_BUILD)/views \
+	    $(SPARE_BUILD)/7_final.odb $(CHECKS)/views_spare
+	ROUTER="$(ROUTER)" PYTHON_EXE="$(PYTHON_EXE)" checks/views_readback.sh $(REVC_BUILD)/views \
+	    $(REVC_BUILD)/8_eco.odb $(CHECKS)/views_revc
 
 check-views-bad:
 	checks/expect_failure.sh tests/cases/views_readback_bad/expected.txt -- \
@@ -208,3 +237,33 @@ check-assertions:
 check-assertions-bad:
 	checks/expect_failure.sh tests/cases/bench_assert_bad/expected.txt -- \
 	    checks/bench_assert.sh $(CHECKS)/bench_assert_bad tests/cases/bench_assert_bad/edit.sed
+
+# REGISTER FILE UNIT BENCH
+# The AXI slave and register file bench, built without and with revision C's macro. A run passes only when the
+# simulator exits with 0 and the bench prints its PASS line.
+.PHONY: check-units-regfile
+UNITS_REGFILE := $(CHECKS)/units_regfile
+UNITS_REGFILE_RTL ?= rtl
+UNITS_REGFILE_SOURCES = tb/unit/fap_axi_tb.sv tb/sg13g2_slgcp_1.sv \
+    $(addprefix $(UNITS_REGFILE_RTL)/,fap_axi_slave.sv fap_regfile.sv fap_mem_access.sv fap_column_memories.sv \
+    fap_sram_1p256x64.sv fap_clock_gate.sv fap_reset_sync.sv) \
+    $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+# $(call units_regfile_run,NAME,SIMULATOR): one build and run, logged in NAME.log; sets failed on a miss
+units_regfile_run = $(2) --top fap_axi_tb $(UNITS_REGFILE_SOURCES) > $(UNITS_REGFILE)/$(1).log 2>&1 \
+    && status=0 || status=$$?; \
+    if [ $$status -eq 0 ] && grep -qx PASS $(UNITS_REGFILE)/$(1).log; then \
+        echo "$(1): PASS"; \
+    else \
+        grep -m 10 "ERROR\|FAIL\|error" $(UNITS_REGFILE)/$(1).log || true; \
+        echo "$(1): FAIL (exit $$status, see $(UNITS_REGFILE)/$(1).log)"; \
+        failed=1; \
+    fi
+
+check-units-regfile:
+	@rm -rf $(UNITS_REGFILE) && mkdir -p $(UNITS_REGFILE)
+	@failed=0; \
+	$(call units_regfile_run,base,$(UNIT_SIM)); \
+	$(call units_regfile_run,revision_c,$(UNIT_SIM_REVISION_C)); \
+	[ $$failed -eq 0 ] && echo "register file unit bench: PASS" || { echo "register file unit bench: FAIL"; exit 1; }

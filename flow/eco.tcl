@@ -170,22 +170,7 @@ for {set round 0} {$round < 3} {incr round} {
 
 # CHANGES
 # Against revision A, fill cells aside
-set added 0
-set resized 0
-set moved 0
-set kept {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set kept $name 1
-    if {![dict exists $before $name]} {
-        incr added
-        continue
-    }
-    lassign [dict get $before $name] master location orient
-    if {[[$inst getMaster] getName] ne $master} { incr resized }
-    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { incr moved }
-}
-set removed [llength [lmap name [dict keys $before] { if {[dict exists $kept $name]} continue; set name }]]
+lassign [cell_changes $before] added resized moved removed
 
 fill_and_write $build $reports 8_eco
 routed_reports $reports 8_eco

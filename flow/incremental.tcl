@@ -27,3 +27,24 @@ proc destroy_changed_wires {before} {
     }
     return [dict size $changed]
 }
+
+# Cells added, resized, moved and removed since the states of cell_states
+proc cell_changes {before} {
+    set added 0
+    set resized 0
+    set moved 0
+    set kept {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        dict set kept $name 1
+        if {![dict exists $before $name]} {
+            incr added
+            continue
+        }
+        lassign [dict get $before $name] master location orient
+        if {[[$inst getMaster] getName] ne $master} { incr resized }
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { incr moved }
+    }
+    set removed [llength [lmap name [dict keys $before] { if {[dict exists $kept $name]} continue; set name }]]
+    list $added $resized $moved $removed
+}

@@ -55,3 +55,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 038-low-power-signoff,signoff low_power,0.258,0.000,0.056,,0,2720007
 039-release-1.2,signoff release c948d08 (4 layouts pass),,,,,,
 040-ci-clean-clone,ci 6eef38c alone (31 of 31 in 24.7 min),,,,,,
+041-spare-cells,spare routed (five macro rounds: stopped in repair),,,,,,
+041-spare-cells,spare routed,0.420,0.000,0.037,,0,2748465

@@ -34,6 +34,7 @@ module fap_axi_tb;
   logic        in_overflow = 1'b0;
   logic        framing = 1'b0;
   logic        out_overflow = 1'b0;
+  logic        no_peak = 1'b0;
 
   // AXI
   logic [15:0] awaddr = '0;
@@ -107,6 +108,9 @@ module fap_axi_tb;
     .write(reg_write), .offset(reg_offset), .wdata(reg_wdata), .rdata(reg_rdata), .hit(reg_hit),
     .core_in_reset(!core_rst_n), .idle(idle), .line_active(line_active), .drop_count(drop_count),
     .centre(centre), .line_count(line_count), .in_overflow(in_overflow), .framing(framing),
+`ifdef FAP_NO_PEAK_IRQ
+    .no_peak(no_peak),
+`endif
     .out_overflow(out_overflow), .enable(enable), .band_lo(band_lo), .band_hi(band_hi), .threshold(threshold),
     .track_shift(track_shift), .carrier_init(carrier_init), .ref_bin(ref_bin), .irq(irq)
   );
@@ -210,6 +214,7 @@ module fap_axi_tb;
     case (which)
       0: in_overflow = 1'b1;
       1: framing = 1'b1;
+      3: no_peak = 1'b1;
       default: out_overflow = 1'b1;
     endcase
     @(posedge clk);
@@ -217,6 +222,32 @@ module fap_axi_tb;
     in_overflow = 1'b0;
     framing = 1'b0;
     out_overflow = 1'b0;
+    no_peak = 1'b0;
+  endtask
+
+  // IRQ AFTER A REGISTER WRITE
+  // irq is sampled two aclk edges after the edge that takes the write.
+  task automatic write_expect_irq(input logic [15:0] address, input logic [31:0] value, input logic want,
+                                  input string message);
+    fork
+      expect_write(address, value, OKAY);
+      begin
+        wait (reg_write);
+        @(posedge aclk);
+        repeat (2) @(posedge aclk);
+        #0.1;
+        if (irq !== want) fail(message);
+      end
+    join
+  endtask
+
+  task automatic expect_irq_status(input logic [31:0] want, input string message);
+    logic [31:0] value;
+    logic [1:0]  response;
+    axi_read(16'h000C, value, response);
+    if (value !== want || response !== OKAY) begin
+      fail($sformatf("%s: IRQ_STATUS reads %08x/%0d, expected %08x", message, value, response, want));
+    end
   endtask
 
   // EDGE COUNTS AFTER A RESET RELEASE
@@ -451,6 +482,132 @@ module fap_axi_tb;
     expect_read(16'h4004, 32'h2222, OKAY);
     expect_write(16'h6004, 32'h0666, OKAY);
     expect_read(16'h6004, 32'h0666, OKAY);
+
+`ifdef FAP_NO_PEAK_IRQ
+    // INVALID PEAK BIT
+    // Set by a pulse in either phase of aclk, kept by a write of 0 and by writes of 1 to the other bits
+    for (int phase = 0; phase < 2; phase++) begin
+      @(posedge aclk);
+      if (phase == 1) @(posedge clk);
+      pulse_event(3);
+      repeat (2) @(posedge aclk);
+      expect_irq_status(32'h8, "no_peak pulse not caught");
+      expect_write(16'h000C, 32'h0, OKAY);
+      expect_irq_status(32'h8, "no_peak cleared by a write of 0");
+      expect_write(16'h000C, 32'h7, OKAY);
+      expect_irq_status(32'h8, "no_peak cleared by a write of 1 to bits 2:0");
+      expect_write(16'h000C, 32'h8, OKAY);
+      expect_irq_status(32'h0, "no_peak not cleared by a write of 1");
+    end
+
+    // A no_peak pulse in the aclk cycle of its clear keeps the bit set, whether it was set before or not.
+    for (int was_set = 0; was_set < 2; was_set++) begin
+      if (was_set == 1) begin
+        pulse_event(3);
+        repeat (2) @(posedge aclk);
+      end
+      fork
+        expect_write(16'h000C, 32'h8, OKAY);
+        begin
+          wait (u_slave.state == u_slave.TAKE);
+          @(negedge clk);
+          if (aclken) @(negedge clk);
+          if (!reg_write || reg_offset != 10'd3 || aclken) fail("no_peak pulse not in the first clk cycle of the clear");
+          no_peak = 1'b1;
+          @(negedge clk);
+          no_peak = 1'b0;
+        end
+      join
+      expect_irq_status(32'h8, $sformatf("no_peak set in the cycle of its clear was lost (set before: %0d)", was_set));
+      expect_write(16'h000C, 32'h8, OKAY);
+      expect_irq_status(32'h0, "no_peak not cleared after the same-cycle case");
+    end
+
+    // IRQ_ENABLE bit 3 reads back and gates no_peak alone into irq.
+    expect_write(16'h0010, 32'hF, OKAY);
+    expect_read(16'h0010, 32'hF, OKAY);
+    expect_write(16'h0010, 32'h7, OKAY);
+    expect_read(16'h0010, 32'h7, OKAY);
+    pulse_event(3);
+    repeat (4) begin
+      @(posedge aclk);
+      #0.1;
+      if (irq) fail("irq raised by no_peak with IRQ_ENABLE bit 3 clear");
+    end
+    expect_irq_status(32'h8, "no_peak not caught with IRQ_ENABLE bit 3 clear");
+    write_expect_irq(16'h0010, 32'h8, 1'b1, "irq not raised within two aclk cycles of setting IRQ_ENABLE bit 3");
+    expect_read(16'h0010, 32'h8, OKAY);
+    write_expect_irq(16'h0010, 32'h7, 1'b0, "irq not lowered within two aclk cycles of clearing IRQ_ENABLE bit 3");
+    write_expect_irq(16'h0010, 32'h8, 1'b1, "irq not raised again by IRQ_ENABLE bit 3");
+    write_expect_irq(16'h000C, 32'h8, 1'b0, "irq not lowered within two aclk cycles of the no_peak clear");
+
+    // A pulse with IRQ_ENABLE bit 3 set: irq by the third aclk edge, the bit by the first and irq two later.
+    pulse_event(3);
+    repeat (3) @(posedge aclk);
+    #0.1;
+    if (!irq) fail("irq not raised within two aclk cycles of no_peak");
+    write_expect_irq(16'h000C, 32'h8, 1'b0, "irq not lowered after the no_peak clear");
+
+    // Bits 2:0 do not reach irq through IRQ_ENABLE bit 3.
+    pulse_event(0);
+    pulse_event(1);
+    pulse_event(2);
+    repeat (4) begin
+      @(posedge aclk);
+      #0.1;
+      if (irq) fail("irq raised by bits 2:0 through IRQ_ENABLE bit 3");
+    end
+    expect_irq_status(32'h7, "bits 2:0 not caught");
+    expect_write(16'h000C, 32'h7, OKAY);
+
+    // Core reset alone keeps the bit and its enable.
+    pulse_event(3);
+    repeat (3) @(posedge aclk);
+    @(posedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(posedge aclk);
+    expect_irq_status(32'h8, "no_peak cleared by the core reset");
+    @(posedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge aclk);
+    expect_irq_status(32'h8, "no_peak cleared by the core reset release");
+    expect_read(16'h0010, 32'h8, OKAY);
+    if (!irq) fail("irq lowered by the core reset");
+
+    // aresetn clears the bit and its enable, and irq is low from aclk edge 2.
+    @(posedge aclk);
+    #1;
+    aresetn = 1'b0;
+    repeat (2) @(posedge aclk);
+    #0.1;
+    if (irq) fail("irq not low at aclk edge 2 of aresetn with no_peak set");
+    repeat (2) @(posedge aclk);
+    #1;
+    aresetn = 1'b1;
+    repeat (4) @(posedge aclk);
+    expect_irq_status(32'h0, "no_peak not cleared by aresetn");
+    expect_read(16'h0010, 32'h0, OKAY);
+    if (irq) fail("irq high after aresetn");
+`else
+    // BIT 3 WITHOUT REVISION C
+    // Bit 3 is unlisted: it reads 0 and ignores writes, and a write of 1 to it clears nothing.
+    pulse_event(0);
+    pulse_event(1);
+    pulse_event(2);
+    repeat (2) @(posedge aclk);
+    expect_irq_status(32'h7, "bits 2:0 not caught");
+    expect_write(16'h000C, 32'h8, OKAY);
+    expect_irq_status(32'h7, "a write of 1 to IRQ_STATUS bit 3 changed bits 2:0");
+    expect_write(16'h000C, 32'hF, OKAY);
+    expect_irq_status(32'h0, "IRQ_STATUS not clear after a write of 0xF");
+    expect_write(16'h0010, 32'hF, OKAY);
+    axi_read(16'h0010, value, response);
+    if (value !== 32'h7 || response !== OKAY) begin
+      fail($sformatf("IRQ_ENABLE reads %08x/%0d after a write of 0xF, expected 00000007: bit 3 without revision C",
+                     value, response));
+    end
+    expect_write(16'h0010, 32'h0, OKAY);
+`endif
 
     if (errors == 0) begin
       $display("PASS");
