@@ -9,6 +9,7 @@ set build $::env(ECO_BUILD)
 set reports $build/reports
 file mkdir $reports
 set hold_margin 0.08
+set data_transition_limit 0.8  ;# constraints/fap_eco.sdc
 
 # REVISION C ON FAP_SPARE
 # IRQ_STATUS.no_peak and IRQ_ENABLE bit 3, made of spare cells and new wires on fap_spare's routed database. No
@@ -254,9 +255,10 @@ proc reroute {} {
 reroute
 set rerouted $touched
 
-# HOLD
-# A new register input with less than the flow's hold margin at either corner takes its cluster's delay cell
-# in front of it, on the extracted wires.
+# TRANSITIONS AND HOLD
+# On the extracted wires, a rerouted net with a pin over 90% of the transition limit hands the spares that the
+# change hung on it to a spare buf_4 beside its driver, and a new register input with less than the flow's hold
+# margin at either corner takes its cluster's delay cell in front of it. Both are judged once, then routed.
 set new_pins [list [$caught3 findITerm D] [$status3 findITerm D] [$enable3 findITerm D] [$irq_flop findITerm D] \
     [$read_flop findITerm D]]
 proc hold_slack {iterm} {
@@ -268,8 +270,38 @@ proc hold_slack {iterm} {
     }
     return $worst
 }
+proc worst_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
 extract_routed $build 8_eco_first
+set slew_limit [expr {0.9 * $data_transition_limit}]
+set changed $touched
 set touched {}
+set buffered {}
+dict for {name net} $changed {
+    set driver [driver_of $net]
+    if {$driver eq {} || [string match spare_*_tie* $name]} continue
+    set slew [worst_slew $net]
+    if {$slew <= $slew_limit} continue
+    set moved {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match spare_* [[$iterm getInst] getName]]} { lappend moved $iterm }
+    }
+    if {[llength $moved] == 0} { error "metal eco: $name reaches [format %.3f $slew] ns with no spare on it" }
+    set buffer [take_spare sg13g2_buf_4 $driver]
+    set output [connect_spare $buffer [list A $net] "revc_buffered[llength $buffered]"]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    dict set touched $name $net
+    lappend buffered [format "%s %.3f" $name $slew]
+}
 set delayed {}
 foreach iterm $new_pins {
     set slack [hold_slack $iterm]
@@ -281,8 +313,9 @@ foreach iterm $new_pins {
     $iterm connect $delayed_net
     lappend delayed [format "%s %.3f" [$iterm getName] $slack]
 }
-if {[llength $delayed] > 0} {
-    puts "metal eco: delay cells in front of [join $delayed {, }]"
+if {[llength $buffered] > 0} { puts "metal eco: buffers behind [join $buffered {, }]" }
+if {[llength $delayed] > 0} { puts "metal eco: delay cells in front of [join $delayed {, }]" }
+if {[dict size $touched] > 0} {
     reroute
     set rerouted [dict merge $rerouted $touched]
 }
@@ -309,7 +342,7 @@ routed_reports $reports 8_eco
 set_case_analysis 0 [get_ports scan_en]
 routed_summary $reports/8_eco_summary.txt [list cells_added $added cells_resized $resized cells_moved $moved \
     cells_removed $removed nets_rerouted [dict size $rerouted] spares_used [dict size $used] \
-    delay_cells [llength $delayed]]
+    buffers [llength $buffered] delay_cells [llength $delayed]]
 
 # The spares used by kind, and every new register's paths at both corners
 set kinds {}
