@@ -343,6 +343,13 @@ INPUTS_metal_eco_gds := $(REVC_BUILD)/8_eco.def flow/gds.py flow/config.tcl
 $(REVC_BUILD)/8_eco.gds: $(BUILD)/metal_eco_gds.inputs
 	$(PYTHON_EXE) flow/gds.py --def $(REVC_BUILD)/8_eco.def --out $@ 2>&1 | tee $(REVC_BUILD)/logs/8_gds.log > /dev/null
 
+# Pictures with the spare cells, and with those that revision C uses, marked
+$(SPARE_BUILD)/7_final_spares.png: $(SPARE_BUILD)/7_final.gds flow/picture.py
+	$(PYTHON_EXE) flow/picture.py --gds $< --def $(SPARE_BUILD)/7_final.def --mark 'spare_*' --out $@
+$(REVC_BUILD)/8_eco.png: $(REVC_BUILD)/8_eco.gds flow/picture.py
+	$(PYTHON_EXE) flow/picture.py --gds $< --def $(REVC_BUILD)/8_eco.def --zoom 60 \
+	    $(addprefix --mark ,$(shell awk '/^  spare_/ {print $$1}' $(REVC_BUILD)/reports/8_eco_spares.txt)) --out $@
+
 metal-eco: spare
 	$(MAKE) $(REVC_BUILD)/8_eco.gds $(REVC_BUILD)/synth/synth.v
 
