@@ -57,3 +57,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 040-ci-clean-clone,ci 6eef38c alone (31 of 31 in 24.7 min),,,,,,
 041-spare-cells,spare routed (five macro rounds: stopped in repair),,,,,,
 041-spare-cells,spare routed,0.420,0.000,0.037,,0,2748465
+042-extra-drc-low-power,extra drc low_power (0 markers of 862 rules),,,,,0,
