@@ -450,4 +450,5 @@ run 038's arrivals and the Liberty.
      - minor
      - The sign-off records of both levels compare setup, skew, power and utilization with run 038. No flow check
        was added, since the flow's own slack moves by a few picoseconds between layouts with no change of path.
-     - the records of fap_spare and revision C
+     - the records of fap_spare and revision C; fap_spare's register skew came out at 0.514 ns against 0.410,
+       and stays open (runs/043-spare-revision-c-signoff.rst)

@@ -562,3 +562,93 @@ derivative's own database within 1 ps at the results port (release 1.2):
    * - setup at res_ready
      - -0.537 / -0.315 / -0.183 ns
      - -0.457 / -0.282 / -0.177 ns
+Spare cells and revision C
+--------------------------
+
+fap_spare is the low-power derivative with 1,758 spare cells designed in, and revision C (fap_metal_eco) is a
+change made on it with those cells and metal alone. Both have the compact derivative's outline, pins, supply
+straps, feed points and port budgets, and fap_spare's cells, fill and places are revision C's, byte for byte.
+Their sign-off configurations are signoff/fap_spare.toml and signoff/fap_metal_eco.toml, and they are built in
+build/spare and build/revc (``make spare``, ``make metal-eco``). Both are signed off
+(runs/043-spare-revision-c-signoff.rst); they are not yet part of a release.
+
+Spare population
+~~~~~~~~~~~~~~~~
+
+Spares stand in 73 clusters: 70 on a grid of 10 by 7 over the core, 285 by 280 µm, and three among the aclk
+registers of the AXI slave, register file and memory access unit. Every spare of a kind lies within 350 µm, in x
+plus y, of any point of the rows (largest 316 µm), and every aclk register within 283 µm of an aclk spare flop
+(checks/spare_reach.py on the placed layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - each cluster
+     - in all
+     - connections
+   * - sg13g2_sdfrbpq_1 on clk
+     - 2
+     - 146
+     - sink of the clk tree, core reset, in a scan chain, D tied low
+   * - sg13g2_sdfrbpq_1 on aclk
+     - 2, register-file clusters only
+     - 6
+     - sink of the aclk tree, AXI reset, in a scan chain, D tied low
+   * - inv_1, nand2_1, nor2_1
+     - 2 each
+     - 146 each
+     - inputs tied low, output open
+   * - nand3_1, and2_1, or2_1, xor2_1, a21oi_1, o21ai_1, a22oi_1, mux2_1
+     - 1 each
+     - 73 each
+     - inputs tied low, output open
+   * - buf_4 (drive), dlygate4sd3_1 (hold delay)
+     - 1 each
+     - 73 each
+     - input tied low, output open
+   * - antennanp
+     - 1
+     - 73
+     - open
+   * - tielo
+     - 5
+     - 365
+     - at most eight inputs each
+
+Instances are named spare_CLUSTER_KIND_N (grid clusters c0r0 to c9r6, register-file clusters rf0 to rf2, aclk
+flops spare_rfN_aclk_sdfrbpq_1_N). The logic and tie cells are dont_touch in the database; a change clears it on
+the cells it uses. The spare flops lengthen the 16 scan chains to 1,568 to 1,589 flops, so the test program of
+fap_spare and revision C differs from the other layouts'. A spare flop drives only the next scan input until a
+change uses it.
+
+Revision C
+~~~~~~~~~~
+
+Revision C adds IRQ_STATUS bit 3 (no_peak) and IRQ_ENABLE bit 3 (doc/interface.rst, Invalid peaks). Every other
+layout reads both bits as 0 and ignores writes to them, so software tells the revisions apart by writing 1 to
+IRQ_ENABLE bit 3 and reading it back. Nothing else changes at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bit
+     - revision C
+     - other layouts
+   * - IRQ_STATUS (0x000C)
+     - 3, no_peak
+     - set when the tracker applies an invalid peak, write 1 to clear, reset 0
+     - reads 0
+   * - IRQ_ENABLE (0x0010)
+     - 3
+     - enables no_peak into irq, reset 0
+     - reads 0, ignores writes
+
+Both signed off with setup +0.488 ns at slow, hold +0.046 ns at fast, 112.7 mW on the workload and a clock
+latency of 2.239 ns at slow, 0.12 ns more than the low-power derivative's, which the timing views carry. Their
+register skew is 0.514 ns, against the low-power derivative's 0.410 ns.
+
+The ECO (flow/metal_eco.tcl) used 23 spares (3 flops, 19 gates and a buf_4) and rerouted 51 nets. Its new
+register inputs have at least +1.149 ns of setup and +0.202 ns of hold at either corner on the flow's extraction
+(build/revc/reports/8_eco_new_paths.txt).

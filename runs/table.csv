@@ -58,3 +58,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 041-spare-cells,spare routed (five macro rounds: stopped in repair),,,,,,
 041-spare-cells,spare routed,0.420,0.000,0.037,,0,2748465
 042-extra-drc-low-power,extra drc low_power (0 markers of 862 rules),,,,,0,
+043-spare-revision-c-signoff,spare routed (spares off the tree until its leaves: skew 1.292 ns),0.334,0.000,0.087,,0,2753399
+043-spare-revision-c-signoff,spare routed (spares join after the leaf balance: repair stopped on a macro lead),,,,,,
+043-spare-revision-c-signoff,signoff spare,0.488,0.000,0.046,,0,2748466
+043-spare-revision-c-signoff,revc ECO (23 spares; 51 nets),0.420,0.000,0.037,,0,2748466
+043-spare-revision-c-signoff,signoff revc,0.488,0.000,0.046,,0,2748466
