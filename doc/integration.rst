@@ -646,8 +646,33 @@ IRQ_ENABLE bit 3 and reading it back. Nothing else changes at the ports.
      - reads 0, ignores writes
 
 Both signed off with setup +0.488 ns at slow, hold +0.046 ns at fast, 112.7 mW on the workload and a clock
-latency of 2.239 ns at slow, 0.12 ns more than the low-power derivative's, which the timing views carry. Their
-register skew is 0.514 ns, against the low-power derivative's 0.410 ns.
+latency of 2.239 ns at slow, 0.12 ns more than the low-power derivative's. Their register skew is 0.514 ns,
+against the low-power derivative's 0.410 ns, and the results port's registers sit late in the spread, so their
+timing views at the results port move by more than the mean insertion. The views of ``make views-spare`` and
+``make views-revc``, read back against their own databases, agree within 2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (views read-back, slow / typ / fast)
+     - low-power derivative
+     - fap_spare
+     - revision C
+   * - clock-to-output, res_data (worst bit)
+     - 2.807 / 1.813 / 1.240 ns
+     - 3.128 / 1.973 / 1.305 ns
+     - 3.129 / 1.973 / 1.306 ns
+   * - clock-to-output, res_valid
+     - 2.708 / 1.755 / 1.201 ns
+     - 3.051 / 1.928 / 1.278 ns
+     - 3.051 / 1.928 / 1.278 ns
+   * - setup at res_ready
+     - -0.457 / -0.282 / -0.177 ns
+     - -0.781 / -0.450 / -0.257 ns
+     - -0.781 / -0.450 / -0.257 ns
+
+The block's own budgets at the results port hold at sign-off (output setup +1.025 ns at slow), since they count
+from the tree's mean arrival.
 
 The ECO (flow/metal_eco.tcl) used 23 spares (3 flops, 19 gates and a buf_4) and rerouted 51 nets. Its new
 register inputs have at least +1.149 ns of setup and +0.202 ns of hold at either corner on the flow's extraction

@@ -137,6 +137,11 @@ The project's equivalence proof of the routed netlist against the RTL with the m
 gave EQUIVALENT, and the project's checks on both layouts passed (make checks-spare checks-revc: routed reports,
 spare reach, hold area 0.92%, density by region, clock report, scan flush of 16 chains of 1,568 to 1,589 flops).
 
+The hand-off views of both (make views-spare views-revc) were built from sign-off's extraction at each corner
+and read back against their own databases within 2 ps (checks/views_readback.sh): res_data's clock-to-output is
+3.128 / 1.973 / 1.305 ns at slow, typical and fast, 0.32 ns later at slow than the low-power derivative's, which
+the integration notes give.
+
 What went unchecked
 -------------------
 
