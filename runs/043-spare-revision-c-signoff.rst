@@ -145,7 +145,8 @@ the integration notes give.
 What went unchecked
 -------------------
 
-- The whole sign-off leaves out the kit's extra DRC rules; their run on revision C is recorded on its own.
+- The whole sign-off leaves out the kit's extra DRC rules; their run on revision C is run 045 (no marker). fap_spare's
+  own GDS has not had them.
 - The top-level bench cannot align a set of no_peak with its clear; the register file's unit bench tests that
   case (make check-units-regfile), and was seen to fail on a copy whose clear wins.
 - The mutant draw, from revision C's RTL, put no mutant in the new bit's logic.
