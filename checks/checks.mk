@@ -25,7 +25,7 @@ HOLD_BEFORE ?=
 checks: check-assertions check-flow check-scan check-reset check-clock check-hold-area check-eco-forecast check-density
 checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-clock-compare-bad \
             check-hold-area-bad check-eco-forecast-bad check-density-bad check-grid-bad check-flow-eco-bad check-views-bad \
-            check-calibration-bad check-spare-reach-bad
+            check-calibration-bad check-spare-reach-bad check-nopeak-mutants-bad
 
 check-clock check-eco-forecast check-clock-bad check-macro-window-bad: THREADS = 4
 
@@ -238,32 +238,56 @@ check-assertions-bad:
 	checks/expect_failure.sh tests/cases/bench_assert_bad/expected.txt -- \
 	    checks/bench_assert.sh $(CHECKS)/bench_assert_bad tests/cases/bench_assert_bad/edit.sed
 
-# REGISTER FILE UNIT BENCH
-# The AXI slave and register file bench, built without and with revision C's macro. A run passes only when the
-# simulator exits with 0 and the bench prints its PASS line.
-.PHONY: check-units-regfile
-UNITS_REGFILE := $(CHECKS)/units_regfile
-UNITS_REGFILE_RTL ?= rtl
-UNITS_REGFILE_SOURCES = tb/unit/fap_axi_tb.sv tb/sg13g2_slgcp_1.sv \
-    $(addprefix $(UNITS_REGFILE_RTL)/,fap_axi_slave.sv fap_regfile.sv fap_mem_access.sv fap_column_memories.sv \
+# UNIT BENCHES
+# The AXI slave and register file bench and the tracker bench, each built without and with revision C's macro. A
+# run passes only when the simulator exits with 0 and the bench prints its pass line. UNIT_RTL points the builds at
+# another copy of the RTL, as the mutants of revision C's logic do.
+.PHONY: check-units-regfile check-units-tracker unit-bench check-nopeak-mutants check-nopeak-mutants-bad
+UNITS := $(CHECKS)/units
+UNIT_RTL ?= rtl
+UNIT_TOP_regfile := fap_axi_tb
+UNIT_PASS_regfile := PASS
+UNIT_SOURCES_regfile = tb/unit/fap_axi_tb.sv tb/sg13g2_slgcp_1.sv \
+    $(addprefix $(UNIT_RTL)/,fap_axi_slave.sv fap_regfile.sv fap_mem_access.sv fap_column_memories.sv \
     fap_sram_1p256x64.sv fap_clock_gate.sv fap_reset_sync.sv) \
     $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x64_c2_bm_bist.v \
     RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+UNIT_TOP_tracker := fap_tracker_tb
+UNIT_PASS_tracker := TEST PASS
+UNIT_SOURCES_tracker = tb/unit/fap_tracker_tb.sv $(UNIT_RTL)/fap_tracker.sv
 
-# $(call units_regfile_run,NAME,SIMULATOR): one build and run, logged in NAME.log; sets failed on a miss
-units_regfile_run = $(2) --top fap_axi_tb $(UNITS_REGFILE_SOURCES) > $(UNITS_REGFILE)/$(1).log 2>&1 \
-    && status=0 || status=$$?; \
-    if [ $$status -eq 0 ] && grep -qx PASS $(UNITS_REGFILE)/$(1).log; then \
-        echo "$(1): PASS"; \
+# $(call unit_run,BENCH,NAME,SIMULATOR): one build and run, logged in $(UNITS)/BENCH/NAME.log; sets failed on a miss
+unit_run = mkdir -p $(UNITS)/$(1); \
+    $(3) --top $(UNIT_TOP_$(1)) $(UNIT_SOURCES_$(1)) > $(UNITS)/$(1)/$(2).log 2>&1 && status=0 || status=$$?; \
+    if [ $$status -eq 0 ] && grep -qx '$(UNIT_PASS_$(1))' $(UNITS)/$(1)/$(2).log; then \
+        echo "$(1) $(2): PASS"; \
     else \
-        grep -m 10 "ERROR\|FAIL\|error" $(UNITS_REGFILE)/$(1).log || true; \
-        echo "$(1): FAIL (exit $$status, see $(UNITS_REGFILE)/$(1).log)"; \
+        grep -m 10 "ERROR\|FAIL\|error" $(UNITS)/$(1)/$(2).log || true; \
+        echo "$(1) $(2): FAIL (exit $$status, see $(UNITS)/$(1)/$(2).log)"; \
         failed=1; \
     fi
 
-check-units-regfile:
-	@rm -rf $(UNITS_REGFILE) && mkdir -p $(UNITS_REGFILE)
+check-units-regfile check-units-tracker: check-units-%:
+	@rm -rf $(UNITS)/$*
 	@failed=0; \
-	$(call units_regfile_run,base,$(UNIT_SIM)); \
-	$(call units_regfile_run,revision_c,$(UNIT_SIM_REVISION_C)); \
-	[ $$failed -eq 0 ] && echo "register file unit bench: PASS" || { echo "register file unit bench: FAIL"; exit 1; }
+	$(call unit_run,$*,base,$(UNIT_SIM)); \
+	$(call unit_run,$*,revision_c,$(UNIT_SIM_REVISION_C)); \
+	[ $$failed -eq 0 ] && echo "$* unit bench: PASS" || { echo "$* unit bench: FAIL"; exit 1; }
+
+# One run of UNIT_BENCH with revision C's macro on the RTL in UNIT_RTL, logged in UNIT_LOG with the simulator's exit
+# status on the last line, for the mutant check to judge.
+unit-bench:
+	@mkdir -p $(dir $(UNIT_LOG))
+	@status=0; $(UNIT_SIM_REVISION_C) --top $(UNIT_TOP_$(UNIT_BENCH)) $(UNIT_SOURCES_$(UNIT_BENCH)) \
+	    > $(UNIT_LOG) 2>&1 || status=$$?; \
+	echo "simulator exit $$status" >> $(UNIT_LOG)
+
+# MUTANTS OF REVISION C'S LOGIC
+# Hand-made faults in the lines that revision C adds or widens, each killed by its unit bench; sign-off's own mutant
+# draw put none there. The bad case is a mutant that changes only a comment, which must survive and fail the check.
+check-nopeak-mutants:
+	checks/nopeak_mutants.sh $(CHECKS)/nopeak_mutants tests/cases/nopeak_mutants/*.sed
+
+check-nopeak-mutants-bad:
+	checks/expect_failure.sh tests/cases/nopeak_mutants_bad/expected.txt -- \
+	    checks/nopeak_mutants.sh $(CHECKS)/nopeak_mutants_bad tests/cases/nopeak_mutants_bad/comment.sed

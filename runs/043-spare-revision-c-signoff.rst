@@ -149,4 +149,5 @@ What went unchecked
   own GDS has not had them.
 - The top-level bench cannot align a set of no_peak with its clear; the register file's unit bench tests that
   case (make check-units-regfile), and was seen to fail on a copy whose clear wins.
-- The mutant draw, from revision C's RTL, put no mutant in the new bit's logic.
+- The mutant draw, from revision C's RTL, put no mutant in the new bit's logic; 17 hand-made mutants there are
+  killed by the unit benches (run 046).

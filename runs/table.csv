@@ -65,3 +65,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 043-spare-revision-c-signoff,signoff revc,0.488,0.000,0.046,,0,2748466
 044-ci-clean-clone,ci a56a10a beside extra drc (46 of 46 in 27.9 min),,,,,,
 045-extra-drc-revision-c,extra drc revc (0 markers of 862 rules),,,,,0,
+046-revision-c-mutants,nopeak mutants 17 of 17 killed (unit benches),,,,,,

@@ -1,4 +1,5 @@
-// Unit testbench of the carrier tracker: update order, loop arithmetic, centre clamp and update latency.
+// Unit testbench of the carrier tracker: update order, loop arithmetic, centre clamp and update latency, and with
+// revision C's macro the invalid-peak pulse.
 `timescale 1ns / 1ps
 
 module fap_tracker_tb;
@@ -22,6 +23,9 @@ module fap_tracker_tb;
   logic [6:0]             trk_centre;
   logic [7:0]             trk_applied;
   logic [14:0]            trk_c;
+`ifdef FAP_NO_PEAK_IRQ
+  logic                   trk_no_peak;
+`endif
 
   fap_tracker #(.LANES(LANES)) dut (.*);
 
@@ -121,6 +125,12 @@ module fap_tracker_tb;
   int worst_waiting_latency = 0;
   int last_update = 0;
   logic [7:0] applied_before = 8'd0;
+`ifdef FAP_NO_PEAK_IRQ
+  // Revision C: trk_no_peak is high for one cycle, four cycles before trk_applied counts a window whose peak is not
+  // valid (the cycle before c takes the window), and at no other time.
+  logic [3:0] no_peak_history = '0;
+  int   no_peak_count = 0;
+`endif
 
   function automatic int centre_of(int c);
     int k = (c + 128) >> 8;
@@ -152,6 +162,20 @@ module fap_tracker_tb;
     c_history[1] = c_history[0];
     c_history[0] = trk_c;
     if (rst_n && (cycle > 8)) begin
+`ifdef FAP_NO_PEAK_IRQ
+      if (trk_applied != applied_before) begin
+        if (no_peak_history[3] !== !peak_ok[applied_count]) begin
+          $display("ERROR window %0d: trk_no_peak %b four cycles before it was applied, peak valid %0d",
+                   applied_count, no_peak_history[3], peak_ok[applied_count]);
+          errors++;
+        end
+        if (no_peak_history[3] === 1'b1) no_peak_count++;
+      end else if (no_peak_history[3] !== 1'b0) begin
+        $display("ERROR cycle %0d: trk_no_peak %b four cycles before, and no window applied", cycle,
+                 no_peak_history[3]);
+        errors++;
+      end
+`endif
       if (trk_applied != applied_before) begin
         int window;
         int latency;
@@ -185,6 +209,9 @@ module fap_tracker_tb;
         errors++;
       end
     end
+`ifdef FAP_NO_PEAK_IRQ
+    no_peak_history = {no_peak_history[2:0], trk_no_peak};
+`endif
     if (errors > 10) begin
       $display("TEST FAIL (%0d errors)", errors);
       $finish;
@@ -212,6 +239,18 @@ module fap_tracker_tb;
       $display("ERROR a waiting window was applied %0d cycles after the window before it", worst_waiting_latency);
       errors++;
     end
+`ifdef FAP_NO_PEAK_IRQ
+    begin
+      int invalid;
+      invalid = 0;
+      for (int window = 0; window < WINDOWS; window++) invalid += int'(!peak_ok[window]);
+      if (no_peak_count != invalid) begin
+        $display("ERROR %0d trk_no_peak pulses for %0d invalid peaks", no_peak_count, invalid);
+        errors++;
+      end
+      $display("revision C: %0d trk_no_peak pulses for %0d invalid peaks", no_peak_count, invalid);
+    end
+`endif
     $display("lanes %0d: %0d windows applied, worst latency %0d cycles (%0d with late peaks, %0d after a wait)",
              LANES, applied_count, worst_latency, worst_squeezed_latency, worst_waiting_latency);
     if (errors == 0) $display("TEST PASS");
