@@ -510,7 +510,7 @@ gates, whose gates of one enable are merged where they lie close and drive only 
 workload. Its RTL, netlist, outline, pins, supply straps, feed points, port budgets and figures are the compact
 derivative's, and so is its placement, byte for byte. Its sign-off configuration is signoff/fap_low_power.toml,
 and it is built in build/low_power (``make low-power``). It is signed off (runs/038-low-power-signoff.rst) and
-ships in release 1.2 (runs/039-release-1.2.rst).
+ships in releases 1.2 and 1.3 (runs/039-release-1.2.rst, runs/047-release-1.3.rst).
 
 .. list-table::
    :header-rows: 1
@@ -570,7 +570,7 @@ change made on it with those cells and metal alone. Both have the compact deriva
 straps, feed points and port budgets, and fap_spare's cells, fill and places are revision C's, byte for byte.
 Their sign-off configurations are signoff/fap_spare.toml and signoff/fap_metal_eco.toml, and they are built in
 build/spare and build/revc (``make spare``, ``make metal-eco``). Both are signed off
-(runs/043-spare-revision-c-signoff.rst); they are not yet part of a release.
+(runs/043-spare-revision-c-signoff.rst) and ship in release 1.3 (runs/047-release-1.3.rst).
 
 Spare population
 ~~~~~~~~~~~~~~~~

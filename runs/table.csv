@@ -66,3 +66,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 044-ci-clean-clone,ci a56a10a beside extra drc (46 of 46 in 27.9 min),,,,,,
 045-extra-drc-revision-c,extra drc revc (0 markers of 862 rules),,,,,0,
 046-revision-c-mutants,nopeak mutants 17 of 17 killed (unit benches),,,,,,
+047-release-1.3,release 5581ef6 six levels SIGNOFF PASS (4 h 11 min; six DEFs at their checksums),,,,,0,
