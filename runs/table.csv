@@ -67,3 +67,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 045-extra-drc-revision-c,extra drc revc (0 markers of 862 rules),,,,,0,
 046-revision-c-mutants,nopeak mutants 17 of 17 killed (unit benches),,,,,,
 047-release-1.3,release 5581ef6 six levels SIGNOFF PASS (4 h 11 min; six DEFs at their checksums),,,,,0,
+048-ci-clean-clone,ci 74ccd46 alone (48 of 48 in 25.9 min),,,,,,
