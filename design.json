@@ -7,6 +7,8 @@
     "rtl/fap_column_memories.sv",
     "rtl/fap_cordic.sv",
     "rtl/fap_distributor.sv",
+    "rtl/fap_fft_elastic.sv",
+    "rtl/fap_fft_elastic_stage.sv",
     "rtl/fap_fft_sdf.sv",
     "rtl/fap_fft_stage.sv",
     "rtl/fap_lane.sv",
@@ -72,7 +74,7 @@
       "+test=stall_eol",
       "+test=framing",
       "+test=overrate",
-      "+test=reset_core",
+      "+test=reset_core +memory_reset",
       "+test=reset_axi",
       "+test=carrier_sweep +seed=2",
       "+test=config_change",

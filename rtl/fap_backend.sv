@@ -4,6 +4,7 @@ module fap_backend #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   arst_n,          // AXI reset, for the memory acknowledge
   input  logic                   scan_en,
 
   input  logic [LANES-1:0]       col_valid,
@@ -139,6 +140,7 @@ module fap_backend #(
   fap_column_memories u_column_memories (
     .clk         (clk),
     .rst_n       (rst_n),
+    .arst_n      (arst_n),
     .scan_en     (scan_en),
     .read        (word_read),
     .read_next   (take && column[1:0] == 2'd0),

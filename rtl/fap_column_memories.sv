@@ -2,6 +2,7 @@
 module fap_column_memories (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        arst_n,         // AXI reset, which alone clears the acknowledge
   input  logic        scan_en,
 
   input  logic        read,           // back-end read request, loaded at this edge
@@ -60,7 +61,6 @@ module fap_column_memories (
       req_q <= 1'b0;
       state <= IDLE;
       wait_count <= '0;
-      mem_ack <= 1'b0;
       axi_macro <= '0;
       axi_lane <= '0;
     end else begin
@@ -83,7 +83,6 @@ module fap_column_memories (
         end
         WAIT_DATA: begin
           if (wait_count == 2'd0) begin
-            mem_ack <= 1'b1;
             state <= ACK;
           end else begin
             wait_count <= wait_count - 2'd1;
@@ -91,11 +90,24 @@ module fap_column_memories (
         end
         default: begin
           if (!req_q) begin
-            mem_ack <= 1'b0;
             state <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // ACKNOWLEDGE
+  // A write is acknowledged at the edge at which the macro takes it, and a read when its data is taken. A core
+  // reset can follow that edge before the AXI side has seen the acknowledge, so the acknowledge is cleared only by
+  // the withdrawn request or the AXI reset: an access that a macro took is always answered OKAY.
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      mem_ack <= 1'b0;
+    end else if (state == WAIT_DATA && wait_count == 2'd0) begin
+      mem_ack <= 1'b1;
+    end else if (!mem_req) begin
+      mem_ack <= 1'b0;
     end
   end
 

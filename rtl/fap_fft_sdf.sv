@@ -5,7 +5,6 @@ module fap_fft_sdf #(
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
-    input  logic                 scan_en,
     input  logic                 in_en,
     input  logic                 in_first,
     input  logic signed [15:0]   in_re,
@@ -84,12 +83,10 @@ module fap_fft_sdf #(
                 .SPAN        (SPAN),
                 .SCALE       (!INVERSE || (stage % 2 == 1)),
                 .ROTATE      (ROTATE),
-                .INDEX_RESET (index_reset(OFFSET)),
-                .MEMORY      (N == 256 && stage <= 2)
+                .INDEX_RESET (index_reset(OFFSET))
             ) u_stage (
                 .clk     (clk),
                 .rst_n   (rst_n),
-                .scan_en (scan_en),
                 .step    (in_en),
                 .in_re   (chain_re[stage-1]),
                 .in_im   (chain_im[stage-1]),
@@ -104,13 +101,14 @@ module fap_fft_sdf #(
                     .INVERSE     (INVERSE),
                     .INDEX_RESET (index_reset(OFFSET + SPAN + 1))
                 ) u_twiddle (
-                    .clk    (clk),
-                    .rst_n  (rst_n),
-                    .step   (in_en),
-                    .in_re  (stage_re),
-                    .in_im  (stage_im),
-                    .out_re (chain_re[stage]),
-                    .out_im (chain_im[stage])
+                    .clk       (clk),
+                    .rst_n     (rst_n),
+                    .step      (in_en),
+                    .in_re     (stage_re),
+                    .in_im     (stage_im),
+                    .out_valid (),
+                    .out_re    (chain_re[stage]),
+                    .out_im    (chain_im[stage])
                 );
             end else begin : g_direct
                 assign chain_re[stage] = stage_re;

@@ -4,12 +4,10 @@ module fap_fft_stage #(
     parameter int SPAN = 128,
     parameter bit SCALE = 1'b1,
     parameter int ROTATE = 0,        // 0 none, 1 by -j, 2 by +j
-    parameter int INDEX_RESET = 0,   // index of the sample that enters at the first step
-    parameter bit MEMORY = 1'b0      // feedback delay in a 64x64 macro, two samples a word
+    parameter int INDEX_RESET = 0    // index of the sample that enters at the first step
 ) (
     input  logic               clk,
     input  logic               rst_n,
-    input  logic               scan_en,
     input  logic               step,
     input  logic signed [15:0] in_re,
     input  logic signed [15:0] in_im,
@@ -114,147 +112,19 @@ module fap_fft_stage #(
     endgenerate
 
     // FEEDBACK DELAY
-    generate
-        if (!MEMORY) begin : g_registers
-            logic [31:0] line [SPAN];
+    logic [31:0] line [SPAN];
 
-            always_ff @(posedge clk) begin
-                if (step) begin
-                    line[0] <= {feed_re, feed_im};
-                    for (int position = 1; position < SPAN; position++) begin
-                        line[position] <= line[position-1];
-                    end
-                end
+    always_ff @(posedge clk) begin
+        if (step) begin
+            line[0] <= {feed_re, feed_im};
+            for (int position = 1; position < SPAN; position++) begin
+                line[position] <= line[position-1];
             end
-
-            assign delay_re = line[SPAN-1][31:16];
-            assign delay_im = line[SPAN-1][15:0];
-        end else begin : g_memory
-            localparam int ADDRESS_BITS = SPAN_BITS - 1;
-            localparam int DEPTH = 4;
-
-            // Write side: pairs of samples are collected and written while phase is low.
-            logic [31:0]             pair_low;
-            logic [63:0]             write_word;
-            logic [ADDRESS_BITS-1:0] write_address;
-            logic                    write_pending;
-            logic                    write_issue;
-
-            // Read side: words are fetched ahead while phase is high into a four-word queue, because
-            // the macro's two-cycle read returns on a cycle count while steps may pause at any time.
-            logic                    phase;
-            logic [ADDRESS_BITS-1:0] read_address;
-            logic                    read_issue;
-            logic                    read_wait_1;
-            logic                    read_wait_2;
-            logic                    read_landed;
-            logic [2:0]              queue_count;
-            logic [2:0]              outstanding;
-            logic [1:0]              queue_head;
-            logic [1:0]              queue_tail;
-            logic [63:0]             queue [DEPTH];
-            logic [63:0]             head_word;
-            logic                    pop;
-            logic                    memory_enable;
-            logic [5:0]              memory_address;
-            logic [63:0]             memory_dout;
-
-            // WRITE
-            always_ff @(posedge clk) begin
-                if (step && !index[0]) begin
-                    pair_low <= {feed_re, feed_im};
-                end
-            end
-
-            always_ff @(posedge clk) begin
-                if (step && index[0]) begin
-                    write_word <= {feed_re, feed_im, pair_low};
-                    write_address <= index[SPAN_BITS-1:1];
-                end
-            end
-
-            assign write_issue = ~phase & write_pending;
-
-            always_ff @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    write_pending <= 1'b0;
-                end else if (step && index[0]) begin
-                    write_pending <= 1'b1;
-                end else if (write_issue) begin
-                    write_pending <= 1'b0;
-                end
-            end
-
-            // READ
-            assign outstanding = queue_count + 3'(read_wait_1) + 3'(read_wait_2) + 3'(read_landed);
-            assign read_issue = phase & (outstanding < 3'(DEPTH));
-
-            always_ff @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    phase <= 1'b0;
-                    read_address <= ADDRESS_BITS'((INDEX_RESET % SPAN) / 2);
-                    read_wait_1 <= 1'b0;
-                    read_wait_2 <= 1'b0;
-                    read_landed <= 1'b0;
-                end else begin
-                    phase <= ~phase;
-                    read_wait_1 <= read_issue;
-                    read_wait_2 <= read_wait_1;
-                    read_landed <= read_wait_2;
-                    if (read_issue) begin
-                        read_address <= read_address + 1'b1;
-                    end
-                end
-            end
-
-            // QUEUE
-            assign pop = step & index[0];
-
-            always_ff @(posedge clk) begin
-                if (read_landed) begin
-                    queue[queue_tail] <= memory_dout;
-                end
-            end
-
-            always_ff @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    queue_count <= 3'd0;
-                    queue_head <= 2'd0;
-                    queue_tail <= 2'd0;
-                end else begin
-                    assert (!step || queue_count != 3'd0) else $error("fap_fft_stage: delay queue empty at a step");
-                    queue_count <= queue_count + 3'(read_landed) - 3'(pop);
-                    if (read_landed) begin
-                        queue_tail <= queue_tail + 1'b1;
-                    end
-                    if (pop) begin
-                        queue_head <= queue_head + 1'b1;
-                    end
-                end
-            end
-
-            assign head_word = queue[queue_head];
-            assign delay_re = index[0] ? head_word[63:48] : head_word[31:16];
-            assign delay_im = index[0] ? head_word[47:32] : head_word[15:0];
-
-            // MACRO
-            assign memory_enable = read_issue | write_issue;
-            assign memory_address = write_issue ? 6'(write_address) : 6'(read_address);
-
-            fap_sram_1p64x64 #(
-                .TWO_CYCLE (1'b1)
-            ) u_memory (
-                .clk     (clk),
-                .scan_en (scan_en),
-                .men     (memory_enable),
-                .wen     (write_issue),
-                .ren     (read_issue),
-                .addr    (memory_address),
-                .din     (write_word),
-                .dout_q  (memory_dout)
-            );
         end
-    endgenerate
+    end
+
+    assign delay_re = line[SPAN-1][31:16];
+    assign delay_im = line[SPAN-1][15:0];
 
     function automatic logic signed [15:0] saturate(input logic signed [16:0] value);
         if (value > 17'sd32767) begin

@@ -2,6 +2,7 @@
 module fap_lane (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             arst_n,            // AXI reset, for the coefficient write acknowledge
   input  logic             scan_en,
 
   // DISTRIBUTOR FIFO
@@ -14,7 +15,6 @@ module fap_lane (
   input  logic             smp_par,
   input  logic             smp_mark,
   input  logic             smp_last_of_line,
-  input  logic             line_active,       // the distributor is taking or padding a line
 
   // LINE SETTINGS
   input  logic [1:0][6:0]  cfg_band_lo,
@@ -56,7 +56,6 @@ module fap_lane (
   logic        fft_in_en;
   logic        ifft_in_en;
   logic [5:0]  ifft_in_count;
-  localparam int FLUSH_WAIT    = 40;    // idle cycles after a line before a flush frame
 
   // SETTINGS AND TRACKER REGISTERS
   // The shared settings and the tracked centre fan out to every lane, so each lane takes its
@@ -86,42 +85,23 @@ module fap_lane (
     end
   end
 
-  // SAMPLE INTAKE AND FLUSH
+  // SAMPLE INTAKE
+  // The FFT takes a sample in every cycle and delivers each window without the next, so the
+  // lane never holds its FIFO back and never flushes.
   logic       take;
-  logic       flushing;
-  logic [7:0] flush_step;
-  logic [7:0] idle_cycles;
   logic [2:0] windows_in_fft;           // windows taken whose bins are not all stored
   logic       fft_frame_start;
-  logic       flush_start;
   logic       bins_stored;
   logic [7:0] sample_index;
 
-  assign smp_ready   = !flushing && !flush_start;
-  assign take        = smp_valid && smp_ready;
-  assign flush_start = !flushing && idle_cycles == 8'(FLUSH_WAIT) && windows_in_fft != 3'd0 && fft_frame_start;
+  assign smp_ready = 1'b1;
+  assign take      = smp_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flushing       <= 1'b0;
-      flush_step     <= '0;
-      idle_cycles    <= '0;
       windows_in_fft <= '0;
       sample_index   <= '0;
     end else begin
-      // Slow pixels inside a line can leave a lane without samples for longer than the wait,
-      // so the wait counts only once the line has ended.
-      if (take || flushing || line_active) idle_cycles <= '0;
-      else if (idle_cycles != 8'(FLUSH_WAIT)) idle_cycles <= idle_cycles + 8'd1;
-
-      // Flush frames follow one another until the window's bins are stored, because the FFT's
-      // step latency can exceed a frame.
-      if (flush_start) flushing <= 1'b1;
-      if (flushing) begin
-        flush_step <= flush_step + 8'd1;
-        if (flush_step == 8'd255 && windows_in_fft == 3'(bins_stored)) flushing <= 1'b0;
-      end
-
       windows_in_fft <= windows_in_fft + 3'(take && smp_first) - 3'(bins_stored);
       if (take) sample_index <= smp_first ? 8'd1 : sample_index + 8'd1;
     end
@@ -135,6 +115,7 @@ module fap_lane (
   fap_window_mult u_window_mult (
     .clk        (clk),
     .rst_n      (rst_n),
+    .arst_n     (arst_n),
     .scan_en    (scan_en),
     .in_valid   (take),
     .in_first   (take && smp_first),
@@ -152,10 +133,8 @@ module fap_lane (
   );
 
   // FFT-256 FRAME TAGS
-  // One entry per frame entering the FFT, flush frames included, taken off at the frame's
-  // first output slot. The FFT marks a first slot every 256 steps from reset, and the step
-  // latency lies between one and two frames, so an entry is matched only once its frame has
-  // fully entered.
+  // One entry per frame entering the FFT, taken off at the frame's first output slot, which
+  // comes only once the frame has fully entered.
   localparam int TAG_BITS = 17;         // real, mark, par, window, seq
 
   logic [TAG_BITS-1:0] fft_tag [4];
@@ -169,7 +148,7 @@ module fap_lane (
   logic [2:0]          fft_tag_entered;
   logic                fft_frame_end;
 
-  assign fft_tag_push = (take && smp_first) || (fft_in_en && flushing && fft_frame_start);
+  assign fft_tag_push = take && smp_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -180,7 +159,7 @@ module fap_lane (
       fft_tag_entered <= '0;
     end else begin
       if (fft_tag_push) begin
-        fft_tag[fft_tag_tail] <= {!flushing, smp_mark && !flushing, smp_par, smp_window, smp_seq};
+        fft_tag[fft_tag_tail] <= {1'b1, smp_mark, smp_par, smp_window, smp_seq};
         fft_tag_tail          <= fft_tag_tail + 2'd1;
       end else if (take && smp_mark) begin
         fft_tag[fft_tag_tail - 2'd1][15] <= 1'b1;
@@ -199,7 +178,7 @@ module fap_lane (
   logic [15:0] fft_out_im;
   logic [7:0]  fft_out_slot;
 
-  assign fft_in_en       = wm_valid || flushing;
+  assign fft_in_en       = wm_valid;
   assign fft_frame_start = fft_in_count == 8'd0;
   assign fft_frame_end   = fft_in_en && fft_in_count == 8'd255;
 
@@ -208,13 +187,12 @@ module fap_lane (
     else if (fft_in_en) fft_in_count <= fft_in_count + 8'd1;
   end
 
-  fap_fft_sdf #(.N(256), .INVERSE(1'b0)) u_fft (
+  fap_fft_elastic #(.N(256)) u_fft (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_en     (fft_in_en),
-    .in_first  (fft_frame_start),
-    .in_re     (flushing ? 16'd0 : wm_x),
+    .in_re     (wm_x),
     .in_im     (16'd0),
     .out_en    (fft_out_en),
     .out_first (fft_out_first),
@@ -344,23 +322,34 @@ module fap_lane (
   // INVERSE FFT SEQUENCE
   // A real frame at one bin every two cycles, then flush frames of 64 zero steps at one a
   // cycle until the real frame has left. The inverse FFT's step latency of 77 takes two
-  // flush frames, so a window holds it for 256 cycles.
+  // flush frames. The next read may start in the last five steps of the last flush frame,
+  // since its first bin reaches the inverse FFT five cycles after its start is decided, so
+  // a window holds the inverse FFT for 255 cycles, less than the 256 between a lane's
+  // windows.
   typedef enum logic [1:0] {IFFT_IDLE, IFFT_READ, IFFT_FLUSH} ifft_state_t;
+
+  localparam int START_AHEAD = 5;       // cycles from ifft_free to the first bin at the inverse FFT
 
   ifft_state_t ifft_state;
   logic [5:0]  ifft_flush_step;
   logic        ifft_flushing;
+  logic        ifft_ending;             // last steps of the last flush frame, with no read started
+  logic        ifft_next_read;          // a read started during the last flush frame
   logic [1:0]  windows_after_read;      // windows started and not yet sent to the back end
   logic        window_sent;
   logic        ifft_real_done;
 
   assign ifft_flushing = ifft_state == IFFT_FLUSH;
-  assign ifft_free     = ifft_state == IFFT_IDLE && ifft_real_done && windows_after_read != 2'd2 && !sideband_start;
+  assign ifft_ending   = ifft_flushing && ifft_real_done && !ifft_next_read &&
+                         ifft_flush_step >= 6'(64 - START_AHEAD);
+  assign ifft_free     = (ifft_state == IFFT_IDLE || ifft_ending) && ifft_real_done &&
+                         windows_after_read != 2'd2 && !sideband_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ifft_state         <= IFFT_IDLE;
       ifft_flush_step    <= '0;
+      ifft_next_read     <= 1'b0;
       windows_after_read <= '0;
     end else begin
       windows_after_read <= windows_after_read + 2'(sideband_start) - 2'(window_sent);
@@ -373,7 +362,11 @@ module fap_lane (
         end
         default: begin
           ifft_flush_step <= ifft_flush_step + 6'd1;
-          if (ifft_flush_step == 6'd63 && ifft_real_done) ifft_state <= IFFT_IDLE;
+          if (sideband_start) ifft_next_read <= 1'b1;
+          if (ifft_flush_step == 6'd63 && (ifft_real_done || ifft_next_read)) begin
+            ifft_state     <= (ifft_next_read || sideband_start) ? IFFT_READ : IFFT_IDLE;
+            ifft_next_read <= 1'b0;
+          end
         end
       endcase
     end
@@ -429,7 +422,6 @@ module fap_lane (
   fap_fft_sdf #(.N(64), .INVERSE(1'b1)) u_ifft (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_en     (ifft_in_en),
     .in_first  (ifft_in_count == 6'd0),
     .in_re     (ifft_flushing ? 16'd0 : sideband_re),
@@ -539,14 +531,13 @@ module fap_lane (
   // IDLE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) lane_idle <= 1'b1;
-    else lane_idle <= windows_in_fft == 3'd0 && !flushing && peaks_owed == 3'd0 && sideband_idle &&
+    else lane_idle <= windows_in_fft == 3'd0 && peaks_owed == 3'd0 && sideband_idle &&
                       ifft_state == IFFT_IDLE && windows_after_read == 2'd0 && reorder_idle;
   end
 
   // CHECKS
   // Frames enter each FFT only at its counter's zero, and every output frame finds its tag
   assert property (@(posedge clk) disable iff (!rst_n) wm_valid |-> wm_first == fft_frame_start);
-  assert property (@(posedge clk) disable iff (!rst_n) !(wm_valid && flushing));
   assert property (@(posedge clk) disable iff (!rst_n) sideband_valid |-> sideband_first == (ifft_in_count == 6'd0));
   assert property (@(posedge clk) disable iff (!rst_n) !(sideband_valid && ifft_flushing));
   assert property (@(posedge clk) disable iff (!rst_n) fft_tag_push |-> fft_tag_count != 3'd4);

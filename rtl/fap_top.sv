@@ -213,6 +213,7 @@ module fap_top #(
     fap_lane u_lane (
       .clk              (clk),
       .rst_n            (core_rst_n),
+      .arst_n           (axi_rst_n),
       .scan_en          (scan_en),
       .smp_valid        (smp_valid[i]),
       .smp_ready        (smp_ready[i]),
@@ -223,7 +224,6 @@ module fap_top #(
       .smp_par          (smp_par[i]),
       .smp_mark         (smp_mark[i]),
       .smp_last_of_line (smp_last_of_line[i]),
-      .line_active      (line_active),
       .cfg_band_lo      (cfg_band_lo),
       .cfg_band_hi      (cfg_band_hi),
       .cfg_threshold    (cfg_threshold),
@@ -271,6 +271,7 @@ module fap_top #(
   ) u_backend (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .arst_n        (axi_rst_n),
     .scan_en       (scan_en),
     .col_valid     (col_valid),
     .col_ready     (col_ready),

@@ -3,13 +3,15 @@ module fap_twiddle #(
     parameter int N = 256,
     parameter int BLOCK = 256,
     parameter bit INVERSE = 1'b0,
-    parameter int INDEX_RESET = 0
+    parameter int INDEX_RESET = 0,
+    parameter bit ELASTIC = 1'b0     // samples move on by valid bits, not by common steps
 ) (
     input  logic               clk,
     input  logic               rst_n,
-    input  logic               step,
+    input  logic               step,            // elastic: a sample enters
     input  logic signed [15:0] in_re,
     input  logic signed [15:0] in_im,
+    output logic               out_valid,
     output logic signed [15:0] out_re,
     output logic signed [15:0] out_im
 );
@@ -19,6 +21,9 @@ module fap_twiddle #(
 
     // Index of the sample that enters at the next step, so that the table output is registered.
     logic [INDEX_BITS-1:0] next_index;
+    logic [INDEX_BITS-1:0] table_index;
+    logic                  scale_enable;
+    logic                  out_enable;
     logic signed [15:0]    table_cosine;
     logic signed [15:0]    table_sine;
     logic signed [15:0]    cosine;
@@ -43,28 +48,59 @@ module fap_twiddle #(
     // TABLE
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_index <= INDEX_BITS'((INDEX_RESET + 1) % N);
+            next_index <= ELASTIC ? '0 : INDEX_BITS'((INDEX_RESET + 1) % N);
         end else if (step) begin
             next_index <= next_index + 1'b1;
         end
     end
 
+    // VALID BITS
+    // An elastic twiddle keeps the table output of the next sample to enter, which is loaded in every cycle, and
+    // each register stage loads when the one before it holds a sample.
+    generate
+        if (ELASTIC) begin : g_elastic
+            logic multiply_valid;
+            logic scale_valid;
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    multiply_valid <= 1'b0;
+                    scale_valid <= 1'b0;
+                    out_valid <= 1'b0;
+                end else begin
+                    multiply_valid <= step;
+                    scale_valid <= multiply_valid;
+                    out_valid <= scale_valid;
+                end
+            end
+
+            assign table_index = next_index + INDEX_BITS'(step);
+            assign scale_enable = multiply_valid;
+            assign out_enable = scale_valid;
+        end else begin : g_lockstep
+            assign table_index = next_index;
+            assign scale_enable = step;
+            assign out_enable = step;
+            assign out_valid = step;
+        end
+    endgenerate
+
     generate
         if (BLOCK == 256) begin : g_table256
             fap_twiddle_rom256 u_table (
-                .index  (next_index[BLOCK_BITS-1:0]),
+                .index  (table_index[BLOCK_BITS-1:0]),
                 .cosine (table_cosine),
                 .sine   (table_sine)
             );
         end else if (BLOCK == 64) begin : g_table64
             fap_twiddle_rom64 u_table (
-                .index  (next_index[BLOCK_BITS-1:0]),
+                .index  (table_index[BLOCK_BITS-1:0]),
                 .cosine (table_cosine),
                 .sine   (table_sine)
             );
         end else begin : g_table16
             fap_twiddle_rom16 u_table (
-                .index  (next_index[BLOCK_BITS-1:0]),
+                .index  (table_index[BLOCK_BITS-1:0]),
                 .cosine (table_cosine),
                 .sine   (table_sine)
             );
@@ -72,7 +108,7 @@ module fap_twiddle #(
     endgenerate
 
     always_ff @(posedge clk) begin
-        if (step) begin
+        if (step || ELASTIC) begin
             cosine <= table_cosine;
             sine <= table_sine;
         end
@@ -106,7 +142,7 @@ module fap_twiddle #(
     endgenerate
 
     always_ff @(posedge clk) begin
-        if (step) begin
+        if (scale_enable) begin
             re_scaled <= re_sum[32:14];
             im_scaled <= im_sum[32:14];
         end
@@ -115,7 +151,7 @@ module fap_twiddle #(
     // SATURATE
 
     always_ff @(posedge clk) begin
-        if (step) begin
+        if (out_enable) begin
             out_re <= fap_saturate(re_scaled);
             out_im <= fap_saturate(im_scaled);
         end

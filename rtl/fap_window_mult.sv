@@ -2,6 +2,7 @@
 module fap_window_mult (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               arst_n,      // AXI reset, which alone clears the write acknowledge
     input  logic               scan_en,
 
     // samples, a free-running pipeline qualified by a valid bit, five cycles from in_valid to out_valid
@@ -73,8 +74,23 @@ module fap_window_mult (
         end
     end
 
+    // A write is acknowledged at the edge at which the macro takes it. A core reset can follow that edge before
+    // the AXI side has seen the acknowledge, so it is cleared only by the withdrawn request or the AXI reset: a
+    // write that the macro took is always answered OKAY.
+    logic write_ack;
+
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            write_ack <= 1'b0;
+        end else if (bus_state == BUS_ACCESS && coef_we) begin
+            write_ack <= 1'b1;
+        end else if (!coef_req) begin
+            write_ack <= 1'b0;
+        end
+    end
+
     assign bus_access = (bus_state == BUS_ACCESS);
-    assign coef_ack = (bus_state == BUS_ACK);
+    assign coef_ack = write_ack || (bus_state == BUS_ACK);
     assign coef_rdata = coefficient;
 
     // WINDOW MEMORY
