@@ -97,4 +97,22 @@ if {$routed_hold_margin ne ""} {
     detailed_route -output_drc $reports/6_repair_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $route_layer_max
 }
 
+# SLEW ON THE LAST WIRES
+# The reroutes above can lengthen a net that the first repair judged short, so the slews are judged once more on
+# the wires as they stand, and a net still over its limit is repaired and routed again.
+extract_routed $build 6_repair_slew
+unset_case_analysis [get_ports scan_en]
+set slew_violations [sta::max_slew_violation_count]
+puts "repair: $slew_violations slew violations on the last wires"
+if {$slew_violations > 0} {
+    set before [cell_states]
+    global_route -start_incremental
+    repair_design -slew_margin 15 -cap_margin 15
+    detailed_placement
+    puts "repair: slew on the last wires, [destroy_changed_wires $before] nets rerouted"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/6_repair_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $route_layer_max
+}
+set_case_analysis 0 [get_ports scan_en]
+
 write_db $build/6_repair.odb
