@@ -120,8 +120,12 @@ named by their plusargs (``test=...``).
      - Windows are numbered across lines and dealt out in that order, which
        gives every lane at least 128 idle cycles at a line boundary; a lane
        flushes only 40 cycles after a line ends with no new line. Lines follow
-       each other within 32 cycles or at least 600 apart.
-     - test=gap_lines, test=workload
+       each other within 32 cycles or at least 600 apart. The flush and the gap
+       rule were later replaced by an FFT-256 whose stages may run ahead of
+       their input by up to their span, so a window's bins leave once it has
+       entered and a lane neither flushes nor holds its FIFO back.
+     - test=gap_lines, test=workload, test=pause_latency (pauses of 20,000
+       cycles after complete windows)
    * - A classifier that takes results at the line rate on average can still
        lose words: with res_ready high in half the cycles at random, the
        bursts of a line's first and last windows, at one word a cycle,

@@ -255,54 +255,23 @@ Line timing
 -----------
 
 The block takes a line's 4,096 beats at most one every second cycle, and the
-interface specification's gap rule asks for the next pix_sol at most 32 cycles
-after the previous pix_eol beat, or at least 600 cycles after it. Counted in
-line periods (pix_sol to pix_sol) and blanking (cycles from pix_eol to the next
-pix_sol), the SoC must keep to this:
+next line's pix_sol may come two cycles after the previous pix_eol beat, so a
+line at the rated input lasts 8,192 cycles from pix_sol to pix_sol
+(test=workload). Any longer blanking is allowed, and so are gaps inside a
+line. No band of blanking is ruled out, because the lanes never flush. A
+lane's FFT delivers a window's bins once the window has entered, so the last
+columns of a line leave without waiting for the next line. A pixel's
+gradients leave at most 786 cycles after its beat at the rated input
+(test=workload), against the specification's limit of 900, also where the
+input pauses for 20,000 cycles after its window (test=pause_latency). In run
+test=gap_lines, two lines that start 101 cycles after the previous pix_eol are
+taken whole.
 
-.. list-table::
-   :header-rows: 1
-
-   * - beats
-     - line period allowed (cycles)
-     - blanking allowed (cycles)
-     - ruled out
-   * - every second cycle
-     - 8,192 to 8,222, or 8,790 and more
-     - 2 to 32, or 600 and more
-     - periods of 8,223 to 8,789
-   * - evenly, one every s cycles
-     - 4,096 s with s at most 32 (131,072, 819.2 µs), or s of 600 and more
-       (2,457,600, 15.36 ms)
-     - s
-     - s of 33 to 599
-
-The cause is the lane flush. At the rated input each lane takes one sample a
-cycle, so a lane never catches up on samples it could not take. A lane's FFT
-delivers a window's last bins only after 275 more samples have entered, and
-when no line follows, the lane pushes them out with two frames of zeros, 512
-cycles in which it takes no sample. The flush starts 40 cycles after a line's
-last beat, because the last columns of a line before a pause already leave 887
-cycles after their pixels (test=workload) against the specification's limit of
-900. The first 64 beats of a line feed window 0 alone, into one lane, whose
-FIFO holds 8 beats (16 samples). A line whose first beats come during the flush
-therefore loses its ninth beat and is cut as an input overflow, padded and
-flagged as the interface specification describes.
-
-Sweeps of the blanking on the bench (run record 016) found the cut band
-narrower than the rule:
-
-- with beats every second cycle, lines whose pix_sol comes 40 to 538 cycles
-  after pix_eol are cut, for either lane of window 0
-- with beats one every s cycles, lines are cut for s from 40 to 61, and taken
-  from 62 on (measured to 70), since fewer than nine beats then arrive before
-  the flush ends
-
-The rule's bounds of 32 and 600 cycles therefore leave 7 and 61 cycles of
-margin at the rated pacing. Run test=extremes takes lines 32, 33, 599 and 600
-cycles after the previous pix_eol whole, and a line paced at one beat every 32
-cycles. Blanking inside the ruled-out range is not supported even where this
-revision happens to take the line.
+A lane FIFO holds 8 beats and drains one every second cycle, so only beats
+that come closer together than that can fill it. The beat that finds it full
+cuts the line as an input overflow, padded and flagged as the interface
+specification describes. Run test=overrate sends 200 beats of a line in
+consecutive cycles.
 
 Results port
 ------------
@@ -311,22 +280,20 @@ The output FIFO holds 32 words, and one entry is kept for a line end, so 31
 inner words wait there, and the skid and the port register hold two more. The
 back end passes a window's kept columns at one word a cycle as soon as the
 window is complete, 32 words every 128 cycles at the rated input, and 48 at
-once for window 0 and window 62 of a line. The FIFO side sees res_ready only
-through a register, so pops stop late and resume late, and a stall of n cycles
-inside such a burst leaves n + 4 words to hold. With 33 places, and res_ready
-high before and after it, the longest stall that never loses a word is 29
-cycles. Run test=extremes holds res_ready low for 29 cycles from the first word
-of a line with no loss, and for 30 cycles from the first word of another line,
-which drops its 34th word and the rest of the line but the last word, counts
-them in DROP_COUNT and sets IRQ_STATUS.out_overflow.
+once for window 0 and window 62 of a line (test=workload). The FIFO side sees
+res_ready only through a register, so pops stop late and resume late, and a
+stall of n cycles inside such a burst leaves n + 4 words to hold. With 33
+places, and res_ready high before and after it, the longest stall that never
+loses a word is 29 cycles. Run test=extremes holds res_ready low for 29 cycles
+from the first word of a line with no loss, and for 30 cycles from the first
+word of another line, which drops its 34th word and the rest of the line but
+the last word, counts them in DROP_COUNT and sets IRQ_STATUS.out_overflow.
 
 A stall inside a line, away from windows 0 and 62, can last longer without
 loss, but the SoC should not rely on that. Random res_ready is not enough
-either. With res_ready high in half the cycles at random and random gaps
-inside the line, line 5 of test=extremes loses the last 89 words of a line
-that ends before a pause. Seeds 1 to 10 of that run lost 11 to 91 words at
-that line end, and seed 5 lost the line from its 46th word, in the burst of
-window 0.
+either. Line 5 of test=extremes has res_ready high in half the cycles at random
+and random gaps inside the line. Of seeds 1 to 10, seed 8 lost that line from
+its 48th word, in the burst of window 0, and the other nine lost no word.
 
 Power
 -----
@@ -562,6 +529,7 @@ derivative's own database within 1 ps at the results port (release 1.2):
    * - setup at res_ready
      - -0.537 / -0.315 / -0.183 ns
      - -0.457 / -0.282 / -0.177 ns
+
 Spare cells and revision C
 --------------------------
 

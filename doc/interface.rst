@@ -133,20 +133,21 @@ Pixel port
 
 A beat is taken in a cycle in which pix_valid is high. A line is 4,096 beats,
 with pix_sol on the first and pix_eol on the last, and beats may come at most
-every second cycle. Gaps inside a line are allowed. The port has no
-backpressure.
+every second cycle (every fourth cycle at one lane). Gaps inside a line are
+allowed. The port has no backpressure.
 
 A line is started by a beat with pix_sol while CTRL.enable is 1 and the core
 is not in reset. Beats outside a started line are ignored, and so is a pix_sol
 beat while enable is 0. The processing settings of the line are captured in
 the cycle of its pix_sol beat.
 
-At two lanes, the next line's pix_sol must come either at most 32 cycles after
-the previous pix_eol beat, or at least 600 cycles after it. A lane that has
-had no sample for 40 cycles after a line's last beat runs flush frames for 512
-cycles, and a line that starts between those bounds can overflow the lane
-FIFOs. Such a line is still taken and processed exactly as long as no lane
-FIFO fills, and is cut as an input overflow where one does.
+The next line's pix_sol beat may follow the previous pix_eol beat at the same
+spacing as the beats of a line, and any longer blanking is allowed. A beat
+finds a lane FIFO full (an input overflow, below) only when beats come closer
+together than this spacing, or at one lane when a line follows a cut line too
+soon. There the padding of the cut line leaves the lane FIFO full, so the next
+pix_sol beat must come 128 cycles or more after the first clk edge at which
+STATUS.line_active reads 0.
 
 Errors on the pixel port
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,12 +223,16 @@ AXI4-Lite slave
 ---------------
 
 Addresses are byte addresses of 16 bits. Every access is one 32-bit word.
-s_axi_wstrb is ignored, and a write always writes the whole register. The
-slave takes a write when s_axi_awvalid and s_axi_wvalid are both high, and
-raises s_axi_awready and s_axi_wready together for one cycle. It serves one
-request at a time. When a write (both channels valid) and a read are
-presented in the same aclk cycle, the write is served first. s_axi_awprot and
-s_axi_arprot are ignored.
+Address bits 1:0 are ignored. s_axi_wstrb is ignored, and a write always
+writes the whole register. The slave takes a write when s_axi_awvalid and
+s_axi_wvalid are both high, and raises s_axi_awready and s_axi_wready
+together for one cycle. It serves one request at a time. When a write (both
+channels valid) and a read are presented in the same aclk cycle, the write is
+served first. s_axi_awprot and s_axi_arprot are ignored.
+
+A register access is made at the aclk edge that completes its address
+handshake. A read returns the value at that edge, and a write takes effect
+from it. The response of a register access is valid from the next aclk edge.
 
 Responses are OKAY (0), SLVERR (2) for a memory access that is refused, and
 DECERR (3) for an address that maps to nothing. A refused or unmapped read
@@ -257,8 +262,9 @@ Registers
    * - 0x0008
      - STATUS
      - R
-     - 0 core_reset (core in reset), 1 idle (no line in flight, lanes and
-       back end empty), 2 line_active (a line is being taken)
+     - 0 core_reset (core in reset), 1 idle (distributor, lanes and back end
+       empty, while words may still wait in the output FIFO and the results
+       port), 2 line_active (a line is being taken or padded)
      - 
    * - 0x000C
      - IRQ_STATUS
@@ -298,17 +304,21 @@ Registers
    * - 0x0028
      - LINE_COUNT
      - R
-     - 31:0 lines taken since core reset
+     - 31:0 lines started since core reset, each counted from the second
+       clk edge after its pix_sol beat
      - 0
 
-Unlisted bits read 0 and ignore writes. The sticky bits are set by the core
-and cleared by a write of 1. A bit that is set and cleared in the same cycle
-stays set. irq is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, and
-follows a change of either within two aclk cycles.
+Unlisted bits read 0 and ignore writes. The sticky bits are set by the core.
+A read whose address handshake comes four clk cycles or more after the
+transfer of a line's res_eol word shows in_overflow, framing and out_overflow
+for every event of that line. A write of 1 clears a bit, and a bit that is
+set and cleared in the same cycle stays set. irq is high while
+``IRQ_STATUS & IRQ_ENABLE`` is not zero, and follows a change of either within
+two aclk cycles.
 
-carrier_init is read when the core leaves reset. DROP_COUNT, CENTRE and
-LINE_COUNT belong to the core, read as 0 while it is in reset, and are
-cleared by core reset only.
+carrier_init is read at clk edge 3 of the core reset's release, and CENTRE
+shows it from edge 4. DROP_COUNT, CENTRE and LINE_COUNT belong to the core,
+read as 0 while it is in reset, and are cleared by core reset only.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -335,8 +345,9 @@ Memory windows
 
 A memory access is refused with SLVERR while the core is in reset, and an
 access to the window coefficients also while the block is enabled or not
-idle. A refused access completes at once and touches no memory. A read of a
-memory returns the word in bits 15:0 and 0 above.
+idle. Such an access is answered one aclk cycle later than a register access
+and touches no memory. A read of a memory returns the word in bits 15:0 and 0
+above.
 
 The back end reads the reference and gain memories once for every four
 columns. It has priority, and an AXI access to the same memory waits for the
@@ -352,9 +363,8 @@ Each reset input is sampled by two flops on its own clock, for assertion and
 for release, so the internal resets change only right after a clock edge.
 Counting the first clock edge at which the reset input is sampled at its new
 level as edge 1, the logic enters or leaves reset right after edge 2. Every
-flop, memory control included, therefore changes in step with the clock, and
-an access that a memory took at edge 2 or earlier completes. The clock must
-run while a reset is low, for at least three of its cycles.
+flop, memory control included, therefore changes in step with the clock. The
+clock must run while a reset is low, for at least three of its cycles.
 
 rst_n alone
 ~~~~~~~~~~~
@@ -367,7 +377,10 @@ rst_n alone
 - res_valid is low from edge 2 after rst_n falls. Beats are ignored until
   the core is out of reset. A pix_sol beat is taken from clk edge 3 on.
 - The AXI slave keeps serving registers. Memory accesses are refused with
-  SLVERR until edge 3.
+  SLVERR until edge 3. A memory write in progress when rst_n falls is
+  answered OKAY if the memory took it at edge 2 or earlier, and is otherwise
+  refused with SLVERR and changes nothing. A memory read in progress is
+  answered OKAY with its word or refused with SLVERR.
 - STATUS reads 0x3 at every aclk edge after edge 2 until the core leaves
   reset. core_reset is set, idle is set because the distributor, lanes, back
   end and output FIFO are held empty, and line_active is clear because no
@@ -398,7 +411,6 @@ Integration notes
 
 - Window coefficients, reference and gain are written by software before the
   first line. A gain of 16,384 is unity.
-- Lines must respect the gap rule of the pixel port.
 - The classifier must accept results at the line rate on average, and
   words come in bursts of up to 48 at one a cycle. A single res_ready stall
   of up to 29 cycles, with res_ready high otherwise, never loses a word. A

@@ -37,13 +37,13 @@ reason = "the layout flow swaps every flop but the reset synchronizers for its s
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset: asserted asynchronously, released through the two-flop synchronizer fap_reset_sync on clk"
+reason = "core reset: sampled for assertion and release by the two-flop synchronizer fap_reset_sync on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["aresetn"]
 modes = ["func"]
-reason = "AXI reset: asserted asynchronously, released through the two-flop synchronizer fap_reset_sync on aclk"
+reason = "AXI reset: sampled for assertion and release by the two-flop synchronizer fap_reset_sync on aclk"
 
 # Port budgets for the modes that the specification leaves open. In functional mode the scan ports get the south
 # edge's half period, as aclken does; in shift the functional ports keep their functional budgets, against clk.
