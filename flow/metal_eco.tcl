@@ -43,22 +43,22 @@ set diff_valid [pin_net [instance_of {u_tracker.diff_valid$_DFF_PN0_}] Q]
 set diff_ok [pin_net [instance_of {u_tracker.diff_ok$_DFFE_PN0P_}] Q]
 
 # caught[0] holds its event until aclken: caught & !aclken | event
-set hold_gate [expect [driver_of [pin_net $caught0 D]] sg13g2_a21o_1 "the driver of caught\[0\]/D"]
+set hold_gate [expect [driver_of [pin_net $caught0 D]] sg13g2_a21o_* "the driver of caught\[0\]/D"]
 expect_root [pin_net $hold_gate A2] [$caught0 getName] 0 "caught\[0\]'s hold term"
 set not_aclken [pin_net $hold_gate A1]
 expect_root $not_aclken aclken 1 "the hold term's enable"
 
 # irq_status[0]: status & !(write decode & data[0]) | caught[0]
-set status_gate [expect [driver_of [pin_net $status0 D]] sg13g2_a21o_1 "the driver of irq_status\[0\]/D"]
+set status_gate [expect [driver_of [pin_net $status0 D]] sg13g2_a21o_* "the driver of irq_status\[0\]/D"]
 expect_root [pin_net $status_gate A2] [$status0 getName] 0 "irq_status\[0\]'s hold term"
-set clear_gate [expect [driver_of [pin_net $status_gate A1]] sg13g2_nand2_1 "the clear of irq_status\[0\]"]
+set clear_gate [expect [driver_of [pin_net $status_gate A1]] sg13g2_nand2_* "the clear of irq_status\[0\]"]
 set status_decode {}
 foreach pin {A B} {
     set net [pin_net $clear_gate $pin]
     if {[root_name $net] eq [[instance_of {u_axi_slave.data[0]$_DFFE_PN0P_}] getName]} continue
     set status_decode $net
 }
-set decode_gate [expect [driver_of $status_decode] sg13g2_and3_1 "the IRQ_STATUS write decode"]
+set decode_gate [expect [driver_of $status_decode] sg13g2_and3_* "the IRQ_STATUS write decode"]
 
 # The write decode is the access term, address bits 3 and 2 both high, and bits 5 and 4 both low.
 set address {}
@@ -66,10 +66,10 @@ foreach pin {A B C} {
     set net [pin_net $decode_gate $pin]
     set gate [driver_of $net]
     set master [[$gate getMaster] getName]
-    if {$master eq "sg13g2_and2_1"} {
+    if {[string match sg13g2_and2_* $master]} {
         set index_low $net
         foreach input {A B} { dict set address [root_name [pin_net $gate $input]] [pin_net $gate $input] }
-    } elseif {$master eq "sg13g2_nor2_1"} {
+    } elseif {[string match sg13g2_nor2_* $master]} {
         set index_high_low $net
         foreach input {A B} { dict set address [root_name [pin_net $gate $input]] [pin_net $gate $input] }
     } else {
@@ -83,36 +83,36 @@ foreach bit {2 3 4 5} {
     expect_root $address_bit($bit) $name 0 "address bit $bit"
 }
 
-# The read select is the same hit and state terms without the write flag.
-set access_gate [expect [driver_of $access_write] sg13g2_and3_1 "the write access term"]
-set hit {}
-set state {}
+# The read select is the same hit and state terms without the write flag. Where synthesis built no such gate, a
+# spare makes it below.
+set access_gate [expect [driver_of $access_write] sg13g2_and3_* "the write access term"]
+set writing_flop [[instance_of {u_axi_slave.writing$_DFFE_PN0P_}] getName]
+set terms {}
 foreach pin {A B C} {
     set net [pin_net $access_gate $pin]
-    set master [[[driver_of $net] getMaster] getName]
-    if {[string match sg13g2_and4* $master]} { set hit $net }
-    if {[string match sg13g2_inv* $master]} { set state $net }
+    if {[root_of $net] eq [list $writing_flop 0]} continue
+    lappend terms $net
 }
-if {$hit eq {} || $state eq {}} { error "metal eco: hit and state terms not found" }
+if {[llength $terms] != 2} { error "metal eco: the write access term is not the write flag and two other terms" }
+lassign $terms hit state
 set read_select {}
 foreach iterm [$hit getITerms] {
     set gate [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$gate getMaster] getName] ne "sg13g2_and2_1"} continue
+    if {![$iterm isInputSignal] || ![string match sg13g2_and2_* [[$gate getMaster] getName]]} continue
     if {[pin_net $gate A] eq $state || [pin_net $gate B] eq $state} { set read_select [pin_net $gate X] }
 }
-if {$read_select eq {}} { error "metal eco: no register read select on the hit term" }
 
 # irq_enable[0]: D = decode ? data[0] : enable, as an inverted a22oi whose B2 is the decode
-set enable_gate [expect [driver_of [pin_net $enable0 D]] sg13g2_inv_1 "the driver of irq_enable\[0\]/D"]
-set enable_mux [expect [driver_of [pin_net $enable_gate A]] sg13g2_a22oi_1 "the IRQ_ENABLE bit 0 mux"]
+set enable_gate [expect [driver_of [pin_net $enable0 D]] sg13g2_inv_* "the driver of irq_enable\[0\]/D"]
+set enable_mux [expect [driver_of [pin_net $enable_gate A]] sg13g2_a22oi_* "the IRQ_ENABLE bit 0 mux"]
 expect_root [pin_net $enable_mux A2] [$enable0 getName] 0 "irq_enable\[0\]'s hold term"
 set enable_decode [pin_net $enable_mux B2]
-if {[pin_net [expect [driver_of $enable_decode] sg13g2_inv_1 "the IRQ_ENABLE decode"] A] ne [pin_net $enable_mux A1]} {
+if {[pin_net [expect [driver_of $enable_decode] sg13g2_inv_* "the IRQ_ENABLE decode"] A] ne [pin_net $enable_mux A1]} {
     error "metal eco: the IRQ_ENABLE decode is not the inverse of the mux's A1"
 }
 
 # irq: nand2 of the two terms for bits 1 and 2 and the term for bit 0
-set irq_gate [expect [driver_of [pin_net $irq_flop D]] sg13g2_nand2_1 "the driver of irq/D"]
+set irq_gate [expect [driver_of [pin_net $irq_flop D]] sg13g2_nand2_* "the driver of irq/D"]
 set irq_net [pin_net $irq_flop D]
 
 # SPARES
@@ -150,11 +150,46 @@ proc take_spare {master near {domain logic}} {
     return $best
 }
 
+# The net of the same source and sense as NET that has the fewest loads, so that a spare input breaks no fanout
+# limit. The copies are the nets behind buffers, delay cells and pairs of inverters of NET's source.
+proc tap_of {net} {
+    if {[load_count $net] < 8} { return $net }
+    lassign [root_of $net] root parity
+    set driver [driver_of $net]
+    while {$driver ne {} && [regexp {sg13g2_(buf|dlygate|inv)_} [[$driver getMaster] getName]]} {
+        set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq {}} { return $net }
+    set queue {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [list [$iterm getNet] 0] }
+    }
+    set best $net
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry candidate sense
+        if {$sense == $parity && [load_count $candidate] < [load_count $best]} { set best $candidate }
+        foreach iterm [$candidate getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal]} continue
+            set master [[$load getMaster] getName]
+            if {[regexp {sg13g2_(buf|dlygate)} $master]} {
+                lappend queue [list [pin_net $load X] $sense]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend queue [list [pin_net $load Y] [expr {!$sense}]]
+            }
+        }
+    }
+    if {[load_count $best] >= 8} { error "metal eco: every copy of [$net getName] has 8 loads" }
+    return $best
+}
+
 # Connects a spare's inputs, taking each off its tie net, and gives its output a new net, or NET
 set touched {}
 proc connect_inputs {inst inputs} {
     global touched
     foreach {pin input} $inputs {
+        if {![string match revc_* [$input getName]]} { set input [tap_of $input] }
         set iterm [$inst findITerm $pin]
         set tie [$iterm getNet]
         if {$tie ne "NULL"} {
@@ -222,7 +257,12 @@ dict set touched [$irq_net getName] $irq_net
 connect_spare [take_spare sg13g2_nand3_1 $irq_flop] [list A $irq_a B $irq_b C $irq_term3_n] {} $irq_net
 
 # READ DATA BIT 3
-# rdata[3] | select & (index 3 & irq_status[3] | index 4 & irq_enable[3]), with index 4 = !a5 & a4 & !a3 & !a2
+# rdata[3] | select & (index 3 & irq_status[3] | index 4 & irq_enable[3]), with index 4 = !a5 & a4 & !a3 & !a2.
+# The index terms are made from the address flops, since the decode's own gates are small and far from the spares.
+set index_low [connect_spare [take_spare sg13g2_and2_1 $read_flop] [list A $address_bit(3) B $address_bit(2)] \
+    revc_index_low]
+set index_high_low [connect_spare [take_spare sg13g2_nor2_1 $read_flop] [list A $address_bit(5) B $address_bit(4)] \
+    revc_index_high_low]
 set index3 [connect_spare [take_spare sg13g2_and2_1 $read_flop] [list A $index_low B $index_high_low] revc_index3]
 set low_zero [connect_spare [take_spare sg13g2_nor2_1 $read_flop] [list A $address_bit(3) B $address_bit(2)] revc_index_low_zero]
 set index4_n [connect_spare [take_spare sg13g2_nand2_1 $read_flop] [list A $address_bit(4) B $low_zero] revc_index4_low_n]
@@ -230,6 +270,9 @@ set index4 [connect_spare [take_spare sg13g2_nor2_1 $read_flop] [list A $address
 set term_n [connect_spare [take_spare sg13g2_a22oi_1 $read_flop] \
     [list A1 $index3 A2 $status3_q B1 $index4 B2 $enable3_q] revc_read3_term_n]
 set term [connect_spare [take_spare sg13g2_inv_1 $read_flop] [list A $term_n] revc_read3_term]
+if {$read_select eq {}} {
+    set read_select [connect_spare [take_spare sg13g2_and2_1 $read_flop] [list A $hit B $state] revc_read_select]
+}
 set selected_n [connect_spare [take_spare sg13g2_nand2_1 $read_flop] [list A $read_select B $term] revc_read3_selected_n]
 set read_old [pin_net $read_flop D]
 set read_old_n [connect_spare [take_spare sg13g2_inv_1 $read_flop] [list A $read_old] revc_read3_old_n]
