@@ -25,7 +25,7 @@ HOLD_BEFORE ?=
 checks: check-assertions check-flow check-scan check-reset check-clock check-hold-area check-eco-forecast check-density
 checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-clock-compare-bad \
             check-hold-area-bad check-eco-forecast-bad check-density-bad check-grid-bad check-flow-eco-bad check-views-bad \
-            check-calibration-bad check-spare-reach-bad check-nopeak-mutants-bad
+            check-calibration-bad check-spare-reach-bad check-nopeak-mutants-bad check-one-lane-bad
 
 check-clock check-eco-forecast check-clock-bad check-macro-window-bad: THREADS = 4
 
@@ -291,3 +291,107 @@ check-nopeak-mutants:
 check-nopeak-mutants-bad:
 	checks/expect_failure.sh tests/cases/nopeak_mutants_bad/expected.txt -- \
 	    checks/nopeak_mutants.sh $(CHECKS)/nopeak_mutants_bad tests/cases/nopeak_mutants_bad/comment.sed
+
+# BENCH RUNS OUTSIDE SIGN-OFF
+# The top-level testbench on what sign-off's twelve runs leave out: one lane at its rated input, and the latency of
+# windows that a pause follows. Each of these targets builds the bench as checks/bench_assert.sh does and runs one
+# case. It passes only when the simulator exits with 0 and the bench's last line is its pass line. The unit benches
+# of the datapath, which sign-off does not run, follow. BENCH_RTL points every build at another copy of the RTL.
+.PHONY: check-one-lane check-one-lane-bad check-pause-latency check-units-datapath
+BENCH_RTL ?= rtl
+check-one-lane check-one-lane-bad check-pause-latency check-units-datapath: THREADS = 4
+
+# $(call bench_run,NAME,OUT,DEFINES,PLUSARGS): one build and run, logged in OUT
+bench_run = out=$(2); rm -rf $$out && mkdir -p $$out; \
+    fail() { echo "$(1): FAIL ($$*)"; exit 1; }; \
+    source checks/rtl_sources.sh; rtl_sources $$out; sources=("$${sources[@]/\#rtl\//$(BENCH_RTL)/}"); \
+    verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j $(THREADS) \
+        -DFUNCTIONAL $(3) --top fap_tb -Mdir $$out/obj tb/fap_tb.sv "$${sources[@]}" tb/sg13g2_slgcp_1.sv \
+        "$${macro_models[@]}" > $$out/build.log 2>&1 || fail "the build failed, see $$out/build.log"; \
+    status=0; timeout 300 $$out/obj/Vfap_tb $(4) +period_ns=6.25 > $$out/run.log 2>&1 || status=$$?; \
+    last=$$(grep -v '^- ' $$out/run.log | tail -n 1 || true); \
+    grep -m 10 '^ERROR\|Assertion failed\|%Error' $$out/run.log || true; \
+    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'Assertion failed\|%Error' $$out/run.log; then \
+        fail "exit $$status, last line: $$last, see $$out/run.log"; \
+    fi; \
+    echo "$(1): PASS"
+
+# One line of random pixels at one beat every four cycles, built at LANES = 1
+ONE_LANE := $(CHECKS)/one_lane
+ONE_LANE_CASES ?= tests/cases
+check-one-lane:
+	@$(call bench_run,one lane,$(ONE_LANE),-DFAP_TB_LANES=1,+test=one_lane_rate +cases=$(ONE_LANE_CASES))
+
+# The same run against a copy of the case with one expected word changed, which the check must fail
+ONE_LANE_BAD := $(CHECKS)/one_lane_bad
+check-one-lane-bad:
+	rm -rf $(ONE_LANE_BAD) && mkdir -p $(ONE_LANE_BAD)/cases
+	cp -r tests/cases/one_lane_rate $(ONE_LANE_BAD)/cases/
+	sed -i -f tests/cases/one_lane_bad/exp.sed $(ONE_LANE_BAD)/cases/one_lane_rate/exp.hex
+	checks/expect_failure.sh tests/cases/one_lane_bad/expected.txt -- \
+	    $(MAKE) --no-print-directory check-one-lane ONE_LANE=$(ONE_LANE_BAD)/run ONE_LANE_CASES=$(ONE_LANE_BAD)/cases
+
+# Two lanes at the rated input, with pauses of 20,000 cycles after windows that are complete. The columns of those
+# windows must leave within 900 cycles, without the samples that follow the pause.
+PAUSE_LATENCY := $(CHECKS)/pause_latency
+check-pause-latency:
+	@$(call bench_run,pause latency,$(PAUSE_LATENCY),,+test=pause_latency)
+
+# DATAPATH UNIT BENCHES
+# The lane, the back end, the distributor at one to three lanes, and the output FIFO with the results port, each
+# built as tb/unit/run_fft_units.sh builds its benches. A run passes only when the simulator exits with 0 and the
+# bench prints its pass line.
+DATAPATH_UNITS := $(CHECKS)/units_datapath
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+DATAPATH_TOP_lane := fap_lane_tb
+DATAPATH_PASS_lane := LANE TB PASS: .*
+DATAPATH_SOURCES_lane = tb/unit/fap_lane_tb.sv \
+    $(addprefix $(BENCH_RTL)/,fap_lane.sv fap_window_mult.sv fap_fft_elastic.sv fap_fft_elastic_stage.sv \
+    fap_fft_sdf.sv fap_fft_stage.sv fap_twiddle.sv fap_twiddle_rom16.sv fap_twiddle_rom64.sv fap_twiddle_rom256.sv \
+    fap_spectrum_store.sv fap_peak_search.sv fap_sideband_read.sv fap_cordic.sv fap_reorder.sv fap_sram_1p256x16.sv \
+    fap_sram_1p64x64.sv fap_sram_2p256x32.sv) \
+    $(addprefix $(SRAM_MODELS)/,RM_IHPSG13_1P_256x16_c2_bm_bist.v RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+    RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+DATAPATH_TOP_backend := fap_backend_tb
+DATAPATH_PASS_backend := PASS
+DATAPATH_SOURCES_backend = tb/unit/fap_backend_tb.sv \
+    $(addprefix $(BENCH_RTL)/,fap_backend.sv fap_column_memories.sv fap_phase_lines.sv fap_sram_1p256x64.sv) \
+    $(addprefix $(SRAM_MODELS)/,RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+DATAPATH_TOP_distributor := fap_distributor_tb
+DATAPATH_PASS_distributor := TEST PASS
+DATAPATH_SOURCES_distributor = tb/unit/fap_distributor_tb.sv \
+    $(addprefix $(BENCH_RTL)/,fap_distributor.sv fap_lane_fifo.sv fap_overlap_store.sv)
+DATAPATH_TOP_out := fap_out_tb
+DATAPATH_PASS_out := PASS
+DATAPATH_SOURCES_out = tb/unit/fap_out_tb.sv $(addprefix $(BENCH_RTL)/,fap_out_fifo.sv fap_res_port.sv)
+
+# $(call datapath_run,RUN,BENCH,OPTIONS,PLUSARGS): one build and run in $(DATAPATH_UNITS)/RUN; sets failed on a miss
+datapath_run = out=$(DATAPATH_UNITS)/$(1); mkdir -p $$out; status=0; \
+    verilator --binary --timing -Wno-fatal --assert -DFUNCTIONAL -j $(THREADS) -Mdir $$out/obj -o bench \
+        --top-module $(DATAPATH_TOP_$(2)) $(3) $(DATAPATH_SOURCES_$(2)) > $$out/build.log 2>&1 || status=$$?; \
+    if [ $$status -ne 0 ]; then \
+        echo "$(1): FAIL (the build failed, see $$out/build.log)"; failed=1; \
+    else \
+        timeout 600 $$out/obj/bench $(4) > $$out/run.log 2>&1 || status=$$?; \
+        if [ $$status -eq 0 ] && grep -qx '$(DATAPATH_PASS_$(2))' $$out/run.log; then \
+            grep -x '$(DATAPATH_PASS_$(2))' $$out/run.log | sed 's/^/$(1): /'; \
+        else \
+            grep -m 10 'ERROR\|FAIL\|%Error\|Assertion failed' $$out/run.log || true; \
+            echo "$(1): FAIL (exit $$status, see $$out/run.log)"; failed=1; \
+        fi; \
+    fi
+
+check-units-datapath:
+	@rm -rf $(DATAPATH_UNITS) && mkdir -p $(DATAPATH_UNITS)
+	@python3 tb/unit/lane_vectors.py --out $(DATAPATH_UNITS)/lane_vectors > $(DATAPATH_UNITS)/vectors.log 2>&1 && \
+	    python3 tb/unit/backend_vectors.py $(DATAPATH_UNITS)/backend_vectors >> $(DATAPATH_UNITS)/vectors.log 2>&1 || \
+	    { echo "datapath unit benches: FAIL (no vectors, see $(DATAPATH_UNITS)/vectors.log)"; exit 1; }
+	@failed=0; \
+	$(call datapath_run,lane,lane,,+vectors=$(DATAPATH_UNITS)/lane_vectors); \
+	$(call datapath_run,backend,backend,,+vectors=$(DATAPATH_UNITS)/backend_vectors); \
+	$(call datapath_run,distributor_1,distributor,-GLANES=1); \
+	$(call datapath_run,distributor_2,distributor,-GLANES=2); \
+	$(call datapath_run,distributor_3,distributor,-GLANES=3); \
+	$(call datapath_run,out,out); \
+	[ $$failed -eq 0 ] && echo "datapath unit benches: PASS" || { echo "datapath unit benches: FAIL"; exit 1; }

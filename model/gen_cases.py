@@ -18,6 +18,7 @@ NO_EOL = 2
 SOL_INSIDE = 3
 OVER_RATE = 4
 SLOW_START = 5
+PAUSE = 6
 
 CORE_RESET_BEFORE = 0x01
 AXI_RESET_BEFORE = 0x02
@@ -211,8 +212,8 @@ def axi_collide(rng):
 
 
 def gap_lines(rng):
-    # Lines 2 and 3 start inside the lanes' flush, one for each lane's window 0. Their first six beats are
-    # 91 cycles apart, so the lane FIFOs hold at most 12 pixels until the flush ends and never fill.
+    # Lines 2 and 3 start while the lanes still hold the last windows of the line before, one for each lane's
+    # window 0, and their first six beats are 91 cycles apart.
     pixels = moving_fringes(rng, 6)
     return [
         Line(pixels[0], DEFAULT, gap=31),
@@ -221,6 +222,31 @@ def gap_lines(rng):
         Line(pixels[3], DEFAULT, kind=SLOW_START, at=6, extra=90, gap=599),
         Line(pixels[4], DEFAULT, gap=5000),
         Line(pixels[5], DEFAULT),
+    ]
+
+
+# the registers' reset values
+RESET_SETTINGS = model.LineSettings()
+
+# one beat every four cycles, the rated input of one lane
+ONE_LANE_SPACING = 4
+
+# The last complete windows of a line must leave in time whatever follows them.
+PAUSE_CYCLES = 20000
+PAUSE_AFTER_BEAT = 3007
+
+
+def one_lane_rate(rng):
+    pixels = [rng.randrange(4096) for _ in range(model.LINE_PIXELS)]
+    return [Line(pixels, RESET_SETTINGS, kind=SLOW_START, at=4095, extra=ONE_LANE_SPACING - 1)]
+
+
+def pause_latency(rng):
+    pixels = moving_fringes(rng, 3)
+    return [
+        Line(pixels[0], RESET_SETTINGS),
+        Line(pixels[1], RESET_SETTINGS, kind=SLOW_START, at=1, extra=PAUSE_CYCLES - 1),
+        Line(pixels[2], RESET_SETTINGS, kind=PAUSE, at=PAUSE_AFTER_BEAT, extra=PAUSE_CYCLES),
     ]
 
 
@@ -236,6 +262,8 @@ SCENARIOS = [
     ("config_change", config_change),
     ("axi_collide", axi_collide),
     ("gap_lines", gap_lines),
+    ("one_lane_rate", one_lane_rate),
+    ("pause_latency", pause_latency),
 ]
 
 
@@ -427,7 +455,8 @@ Line descriptor
      - kind: 0 normal, 1 pix_eol early on beat ``at`` (taken), 2 no pix_eol on beat 4,095 and ``extra`` beats
        without pix_sol or pix_eol after it, 3 pix_sol inside the line on beat ``at`` (not taken, the rest of the
        line follows and is ignored), 4 a beat every cycle on beats ``at`` to ``at + extra - 1``, 5 a complete line
-       whose beats 0 to ``at - 1`` are each followed by ``extra`` idle cycles
+       whose beats 0 to ``at - 1`` are each followed by ``extra`` idle cycles, 6 a complete line whose beat ``at``
+       is followed by ``extra`` idle cycles
    * - 59:48
      - at (beat index)
    * - 47:32
@@ -516,10 +545,23 @@ Scenarios
    * - axi_collide
      - two back-to-back lines
    * - gap_lines
-     - gaps of 31, 599 and 5,000 idle cycles, the two bounds of the pixel port's gap rule, and two lines that start
-       101 cycles after the line before, while the lanes flush. Their first six beats come 91 cycles apart, so
-       that the lane FIFOs hold at most 12 pixels during the flush. One of these lines has its window 0 in each
-       lane.
+     - gaps of 31, 100, 599 and 5,000 idle cycles between lines. The two lines that start 101 cycles after the
+       line before come while the lanes still hold its last windows, and their first six beats come 91 cycles
+       apart. One of these lines has its window 0 in each lane.
+   * - one_lane_rate
+     - one line of random pixels at one beat every four cycles, the rated input of one lane, under the registers'
+       reset settings
+   * - pause_latency
+     - a line at the rated input, a line whose pix_sol beat comes two cycles after that pix_eol and whose second
+       beat comes 20,000 cycles later, then a line at the rated input that pauses for 20,000 cycles after beat
+       3,007. The testbench holds every column of a window whose beats all came at the rated input to the
+       latency limit.
+
+With ``+memory_reset`` the testbench meets memory writes with core resets before the first line. For the
+reference, gain and coefficient memories and for k of 1 to 8, a write of a new value is taken at aclk edge H, and
+rst_n is first sampled low at clk edge H + k and stays low for four cycles. The word must then read as before
+after SLVERR, or as written after OKAY, and it is written back before the lines start. Sign-off's run of
+reset_core has this option.
 """
 
 

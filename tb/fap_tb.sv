@@ -53,6 +53,7 @@ module fap_tb;
   localparam int K_INNER_SOL = 3;
   localparam int K_OVER_RATE = 4;
   localparam int K_SLOW_START = 5;
+  localparam int K_PAUSE = 6;
 
   // ports
   logic clk = 1'b0;
@@ -91,7 +92,12 @@ module fap_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // A project check builds the block with another lane count, which sign-off's bench never overrides.
+`ifdef FAP_TB_LANES
+  fap_top #(.LANES(`FAP_TB_LANES)) dut (
+`else
   fap_top dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .aresetn(aresetn),
@@ -161,6 +167,7 @@ module fap_tb;
   bit clean_run;
   bit no_peak_poll;
   bit no_peak_resets;
+  bit memory_reset;                    // memory writes met by core resets, before the first line
   int lanes_built = 2;
 
   // options of single lines, for the run of the interface's extremes
@@ -202,7 +209,7 @@ module fap_tb;
 
   // a line that the pixel port cuts short
   function automatic bit cut_line(int n);
-    return kind_of(n) != K_NORMAL && kind_of(n) != K_SLOW_START;
+    return kind_of(n) != K_NORMAL && kind_of(n) != K_SLOW_START && kind_of(n) != K_PAUSE;
   endfunction
 
   // settings of a line as register values
@@ -336,7 +343,16 @@ module fap_tb;
   task automatic axi_write_raw(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                output logic [1:0] response);
     bit taken;
-    bit done;
+    longint taken_edge;
+    axi_write_take(address, data, strobe, taken, taken_edge);
+    response = 2'bxx;
+    if (taken)
+      axi_write_response(address, response);
+  endtask
+
+  // Presents a write until it is taken, at aclk edge taken_edge, and returns right after that edge.
+  task automatic axi_write_take(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                output bit taken, output longint taken_edge);
     int waited;
     axi_drive_point();
     s_axi_awaddr = address;
@@ -353,6 +369,7 @@ module fap_tb;
         fail($sformatf("AXI awready %0b and wready %0b differ for the write to %h", s_axi_awready, s_axi_wready,
                        address));
       taken = s_axi_awready && s_axi_wready;
+      taken_edge = cycle;
       waited++;
       if (waited > axi_timeout) begin
         fail($sformatf("AXI write to %h not taken", address));
@@ -364,9 +381,12 @@ module fap_tb;
     s_axi_wvalid = 1'b0;
     s_axi_awaddr = 16'($urandom);
     s_axi_wdata = $urandom;
-    response = 2'bxx;
-    if (!taken)
-      return;
+  endtask
+
+  // the response of a write that was taken
+  task automatic axi_write_response(input logic [15:0] address, output logic [1:0] response);
+    bit done;
+    int waited;
     if (axi_slow_ready) begin
       repeat ($urandom_range(0, 3)) axi_drive_point();
       s_axi_bready = 1'b1;
@@ -559,6 +579,51 @@ module fap_tb;
   logic held_eol;
   bit discard_armed = 0;
 
+  // LATENCY AT THE RATED INPUT
+  // Every column of a window whose beats all came at the rated input must leave within the limit, whatever
+  // follows the window.
+  bit judge_latency;
+  int rated_columns [MAX_LINES];
+  int late_columns [MAX_LINES];
+  int late_first [MAX_LINES];
+  longint rated_worst [MAX_LINES];
+  int rated_worst_column [MAX_LINES];
+
+  function automatic longint latency_limit();
+    return (lanes_built == 1) ? 1800 : 900;
+  endfunction
+
+  function automatic int window_of_column(int c);
+    return (c < 48) ? 0 : (c >= 2000) ? WINDOWS - 1 : (c - 16) / 32;
+  endfunction
+
+  // lanes/2 pixels a cycle, and never more than the pixel port's beat every second cycle
+  function automatic bit window_at_rate(int n, int w);
+    int spacing;
+    int first;
+    spacing = (lanes_built == 1) ? 4 : 2;
+    first = n * BEATS + 64 * w;
+    for (int beat = first; beat < first + 127; beat++)
+      if (beat_edge[beat + 1] == 32'h7FFF_FFFF || beat_edge[beat + 1] - beat_edge[beat] > spacing)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void judge_word_latency(longint latency);
+    if (!window_at_rate(current_line, window_of_column(column)))
+      return;
+    rated_columns[current_line]++;
+    if (latency > rated_worst[current_line]) begin
+      rated_worst[current_line] = latency;
+      rated_worst_column[current_line] = column;
+    end
+    if (latency > latency_limit()) begin
+      if (late_columns[current_line] == 0)
+        late_first[current_line] = column;
+      late_columns[current_line]++;
+    end
+  endfunction
+
   function automatic void take_word(logic [31:0] data, logic eol);
     logic [31:0] expected;
     logic [31:0] expected_last;
@@ -575,8 +640,10 @@ module fap_tb;
     end
     expected = exp_mem[exp_base[current_line] + column][31:0];
     expected_last = exp_mem[exp_base[current_line] + WORDS - 1][31:0];
+    latency = show_edge - longint'(beat_edge[current_line * BEATS + 2 * column]);
+    if (judge_latency)
+      judge_word_latency(latency);
     if (measure) begin
-      latency = show_edge - longint'(beat_edge[current_line * BEATS + 2 * column]);
       if (latency > latency_worst) begin
         latency_worst = latency;
         latency_column = column;
@@ -851,6 +918,8 @@ module fap_tb;
         if (kind == K_OVER_RATE && beat >= at && beat < at + extra - 1)
           spacing = 0;
         if (kind == K_SLOW_START && beat < at)
+          spacing = extra;
+        if (kind == K_PAUSE && beat == at)
           spacing = extra;
         if ((inline_gaps || line_gaps[n]) && $urandom_range(0, 63) == 0)
           spacing += $urandom_range(1, gap_longest);
@@ -1172,6 +1241,77 @@ module fap_tb;
     restart_counts();
   endtask
 
+  // MEMORY WRITES MET BY A CORE RESET
+  // A write of a new value is taken at aclk edge H, and rst_n falls so that clk edge H + k is the first to sample
+  // it low, for k of 1 to 8, which meets every step of the write from both aclk phases. The write must be refused
+  // with the word kept, or answered OKAY with the word written.
+  task automatic core_reset_from(longint first_low);
+    while (cycle < first_low)
+      @(negedge clk);
+    rst_n = 1'b0;
+    while (cycle < first_low + 4)
+      @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic write_under_core_reset(input string name, input logic [15:0] base, input int index,
+                                        input logic [15:0] kept, input int k);
+    logic [15:0] address;
+    logic [15:0] written;
+    logic [1:0] response;
+    logic [31:0] data;
+    bit taken;
+    longint taken_edge;
+    address = base + 16'(4 * index);
+    written = ~kept;
+    axi_lock();
+    axi_write_take(address, {16'd0, written}, 4'hF, taken, taken_edge);
+    if (!taken) begin
+      axi_unlock();
+      return;
+    end
+    fork
+      core_reset_from(taken_edge + k);
+      axi_write_response(address, response);
+    join
+    axi_unlock();
+
+    // read back once memory accesses are served again
+    clocks(4);
+    restart_counts();
+    axi_read(address, data);
+    $display("NOTE %s[%0d] written at aclk edge %0d, rst_n first low at edge %0d: response %0d, word %h", name, index,
+             taken_edge, taken_edge + k, response, data[15:0]);
+    if (response === SLVERR) begin
+      if (data !== {16'd0, kept})
+        fail($sformatf("%s[%0d]: write of %h refused at rst_n from edge H + %0d, and the word reads %h, not %h", name,
+                       index, written, k, data, kept));
+    end else if (response === OKAY) begin
+      if (data !== {16'd0, written})
+        fail($sformatf("%s[%0d]: write of %h answered OKAY at rst_n from edge H + %0d, and the word reads %h", name,
+                       index, written, k, data));
+    end else begin
+      fail($sformatf("%s[%0d]: write at rst_n from edge H + %0d answered %0d", name, index, k, response));
+    end
+
+    // the word that the scenario expects
+    axi_write(address, {16'd0, kept});
+    axi_check(address, {16'd0, kept}, $sformatf("%s[%0d] written back", name, index));
+  endtask
+
+  // The window coefficients are written while enable is 0 and the block is idle.
+  task automatic memory_reset_sweep();
+    int index;
+    for (int k = 1; k <= 8; k++) begin
+      index = $urandom_range(0, WORDS - 1);
+      write_under_core_reset("ref", A_REF, index, ref_mem[index][15:0], k);
+      index = $urandom_range(0, WORDS - 1);
+      write_under_core_reset("gain", A_GAIN, index, gain_mem[index][15:0], k);
+      index = $urandom_range(0, 255);
+      write_under_core_reset("h", A_COEF, index, coef_mem[index][15:0], k);
+    end
+  endtask
+
   // rst_n at beat `at` of line n while its beats go on; the line is lost
   task automatic core_reset_inside_line(int n);
     @(negedge clk);
@@ -1386,7 +1526,7 @@ module fap_tb;
       if (ref_mem[i][19:16] != 0 || gain_mem[i][19:16] != 0 || (i < 256 && coef_mem[i][19:16] != 0))
         abort($sformatf("%s: coefficient, reference or gain entry %0d missing", path, i));
     for (int n = 0; n < lines; n++)
-      if (kind_of(n) > K_SLOW_START || line_mem[n][7:0] != 0 || line_mem[n][15:13] != 0)
+      if (kind_of(n) > K_PAUSE || line_mem[n][7:0] != 0 || line_mem[n][15:13] != 0)
         abort($sformatf("%sline.hex: descriptor %0d (%h) not understood", path, n, line_mem[n]));
   endtask
 
@@ -1399,6 +1539,8 @@ module fap_tb;
     collide = 0;
     no_peak_poll = 0;
     no_peak_resets = 0;
+    judge_latency = 0;
+    memory_reset = $test$plusargs("memory_reset");
     case (test_name)
       "workload": begin
         ready_mode = READY_HIGH;
@@ -1423,6 +1565,10 @@ module fap_tb;
         axi_slow_ready = 1;
       end
       "extremes": ready_mode = READY_BY_LINE;
+      "one_lane_rate", "pause_latency": begin
+        ready_mode = READY_HIGH;
+        judge_latency = 1;
+      end
       default: ;
     endcase
     if ($value$plusargs("ready=%s", mode))
@@ -1447,6 +1593,9 @@ module fap_tb;
       loss_expected[n] = 0;
       line_gaps[n] = 0;
       words_lost[n] = 0;
+      rated_columns[n] = 0;
+      late_columns[n] = 0;
+      rated_worst[n] = 0;
     end
     if (ready_mode == READY_BY_LINE && lines >= 6) begin
       first_word_stall[0] = longest_stall + 1;
@@ -1551,6 +1700,8 @@ module fap_tb;
     core_reset_release_with_access(index);
     load_memories();
     check_memories(1);
+    if (memory_reset)
+      memory_reset_sweep();
     axi_check(A_CENTRE, {17'd0, carrier_init_of(0)}, "CENTRE after core reset");
     axi_check(A_STATUS, 32'h2, "STATUS before the first line", 32'h7);
     axi_check(A_DROP_COUNT, 0, "DROP_COUNT before the first line");
@@ -1739,6 +1890,8 @@ module fap_tb;
     for (int n = 0; n < lines; n++)
       if (kind_of(n) == K_SLOW_START)
         watchdog_cycles += at_of(n) * extra_of(n);
+      else if (kind_of(n) == K_PAUSE)
+        watchdog_cycles += extra_of(n);
     $display("NOTE test %s: %0d lines, seed %0d, clk %0.3f ns", test_name, lines, seed, period_ns);
     responses_ready();
 
@@ -1796,8 +1949,7 @@ module fap_tb;
         await_line(n);
       end else begin
         if (n + 1 < lines && wait_after > 31 && wait_after < 599)
-          $display("NOTE line %0d: the next pix_sol comes %0d cycles after pix_eol, inside the gap rule's band", n,
-                   wait_after + 1);
+          $display("NOTE line %0d: the next pix_sol comes %0d cycles after pix_eol", n, wait_after + 1);
         pixel_idle(wait_after);
         wait_after = 0;
       end
@@ -1821,7 +1973,7 @@ module fap_tb;
     final_checks();
 
     if (measure && lines >= 2) begin
-      // the last line end waits for the lane flush, so it is not part of the sustained rate
+      // no line follows the last line end, so it is not part of the sustained rate
       if (lines >= 3)
         $display("FIGURE line_cycles %0d", (eol_edge[lines - 2] - eol_edge[0]) / 64'(lines - 2));
       else
@@ -1834,9 +1986,17 @@ module fap_tb;
     end
 
     // latency limit at the sustained rate, 900 cycles or 1,800 at one lane, from a pixel entering to its word shown
-    if (measure && !inline_gaps && latency_worst > ((lanes_built == 1) ? 1800 : 900))
+    if (measure && !inline_gaps && latency_worst > latency_limit())
       fail($sformatf("latency %0d cycles at line %0d column %0d, over the limit for %0d lanes", latency_worst,
                      latency_line, latency_column, lanes_built));
+    if (judge_latency)
+      for (int n = 0; n < lines; n++) begin
+        $display("NOTE line %0d: %0d columns at the rated input, the worst latency %0d cycles at column %0d", n,
+                 rated_columns[n], rated_worst[n], rated_worst_column[n]);
+        if (late_columns[n] != 0)
+          fail($sformatf("line %0d: %0d columns at the rated input over %0d cycles, from column %0d, worst %0d at %0d",
+                         n, late_columns[n], latency_limit(), late_first[n], rated_worst[n], rated_worst_column[n]));
+      end
     $display("NOTE no_peak: %0d reads, set in %0d, either value allowed in %0d, %0d writes of 1", no_peak_reads,
              no_peak_set_reads, no_peak_open_reads, no_peak_clears);
     $display("NOTE %0d words taken, %0d dropped, %0d errors", words_total, drops_total, errors);

@@ -125,8 +125,8 @@ module fap_axi_tb;
   );
 
   fap_column_memories u_columns (
-    .clk(clk), .rst_n(core_rst_n), .scan_en(scan_en), .read(1'b0), .read_next(1'b0), .read_word(9'd0),
-    .ref_data(ref_data), .gain_data(gain_data), .mem_req(col_mem_req), .mem_we(col_mem_we),
+    .clk(clk), .rst_n(core_rst_n), .arst_n(axi_rst_n), .scan_en(scan_en), .read(1'b0), .read_next(1'b0),
+    .read_word(9'd0), .ref_data(ref_data), .gain_data(gain_data), .mem_req(col_mem_req), .mem_we(col_mem_we),
     .mem_sel(col_mem_sel), .mem_addr(col_mem_addr), .mem_wdata(col_mem_wdata), .mem_ack(col_mem_ack),
     .mem_rdata(col_mem_rdata)
   );

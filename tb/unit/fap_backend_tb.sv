@@ -10,6 +10,7 @@ module fap_backend_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic arst_n = 1'b0;
   always #3.125 clk = !clk;
 
   logic [LANES-1:0]       col_valid = '0;
@@ -176,6 +177,7 @@ module fap_backend_tb;
     logic [15:0] unused;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
+    arst_n <= 1'b1;
     repeat (3) @(posedge clk);
 
     for (int c = 0; c < COLUMNS; c++) begin

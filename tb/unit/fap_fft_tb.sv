@@ -2,7 +2,8 @@
 module fap_fft_tb #(
     parameter int N = 256,
     parameter bit INVERSE = 1'b0,
-    parameter int FRAMES = 12
+    parameter int FRAMES = 12,
+    parameter bit ELASTIC = 1'b0
 ) ();
 
     timeunit 1ns;
@@ -10,7 +11,7 @@ module fap_fft_tb #(
 
     localparam int SLOT_BITS = $clog2(N);
     localparam int SAMPLES = FRAMES * N;
-    localparam int EXPECTED_LATENCY = (N == 256) ? 275 : 77;
+    localparam int EXPECTED_LATENCY = ELASTIC ? 0 : (N == 256) ? 275 : 77;
 
     logic                 clk = 1'b0;
     logic                 rst_n = 1'b0;
@@ -36,23 +37,48 @@ module fap_fft_tb #(
 
     always #3.125 clk = ~clk;
 
-    fap_fft_sdf #(
-        .N       (N),
-        .INVERSE (INVERSE)
-    ) dut (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (1'b0),
-        .in_en     (in_en),
-        .in_first  (in_first),
-        .in_re     (in_re),
-        .in_im     (in_im),
-        .out_en    (out_en),
-        .out_first (out_first),
-        .out_re    (out_re),
-        .out_im    (out_im),
-        .out_slot  (out_slot)
-    );
+    generate
+        if (ELASTIC) begin : g_elastic
+            fap_fft_elastic #(
+                .N (N)
+            ) dut (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .scan_en   (1'b0),
+                .in_en     (in_en),
+                .in_re     (in_re),
+                .in_im     (in_im),
+                .out_en    (out_en),
+                .out_first (out_first),
+                .out_re    (out_re),
+                .out_im    (out_im),
+                .out_slot  (out_slot)
+            );
+        end else begin : g_lockstep
+            fap_fft_sdf #(
+                .N       (N),
+                .INVERSE (INVERSE)
+            ) dut (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .in_en     (in_en),
+                .in_first  (in_first),
+                .in_re     (in_re),
+                .in_im     (in_im),
+                .out_en    (out_en),
+                .out_first (out_first),
+                .out_re    (out_re),
+                .out_im    (out_im),
+                .out_slot  (out_slot)
+            );
+
+            initial begin
+                if (dut.LATENCY != EXPECTED_LATENCY) begin
+                    $fatal(1, "FFT TB FAIL: latency %0d, expected %0d", dut.LATENCY, EXPECTED_LATENCY);
+                end
+            end
+        end
+    endgenerate
 
     // VECTORS
     // Every file must hold exactly one word for each sample, so a missing or short file fails the run.
@@ -96,17 +122,26 @@ module fap_fft_tb #(
         void'($urandom(seed));
         load({folder, "/in.hex"}, stimulus);
         load({folder, "/exp.hex"}, expected);
-        if (dut.LATENCY != EXPECTED_LATENCY) begin
-            $fatal(1, "FFT TB FAIL: latency %0d, expected %0d", dut.LATENCY, EXPECTED_LATENCY);
-        end
 
         repeat (4) @(posedge clk);
         rst_n <= 1'b1;
         repeat (settle) @(posedge clk);
 
-        for (int step = 0; step < (FRAMES + 2) * N; step++) begin
+        for (int step = 0; step < (FRAMES + (ELASTIC ? 0 : 2)) * N; step++) begin
             int mode;
             mode = (step / N) % 3;
+            // An elastic FFT delivers every complete frame during a long pause, wherever the pause falls.
+            if (ELASTIC && step > 0 && $urandom_range(99, 0) == 0) begin
+                in_en <= 1'b0;
+                repeat (2 * N) begin
+                    @(posedge clk);
+                    gaps++;
+                end
+                if (outputs != (step / N) * N) begin
+                    errors++;
+                    $display("pause at step %0d: %0d outputs, expected %0d", step, outputs, (step / N) * N);
+                end
+            end
             if (mode == 1) begin
                 while ($urandom_range(1, 0) == 0) begin
                     in_en <= 1'b0;
@@ -132,12 +167,12 @@ module fap_fft_tb #(
             @(posedge clk);
         end
         in_en <= 1'b0;
-        repeat (4) @(posedge clk);
+        repeat (ELASTIC ? 2 * N : 4) @(posedge clk);
 
         if (compared != SAMPLES || errors != 0) begin
             $fatal(1, "FFT TB FAIL: N=%0d INVERSE=%0d compared %0d of %0d, %0d errors", N, INVERSE, compared, SAMPLES, errors);
         end
-        $display("FFT TB PASS: N=%0d INVERSE=%0d, %0d slots bit-exact, latency %0d steps, %0d idle cycles", N, INVERSE, compared, dut.LATENCY, gaps);
+        $display("FFT TB PASS: N=%0d INVERSE=%0d ELASTIC=%0d, %0d slots bit-exact, %0d idle cycles", N, INVERSE, ELASTIC, compared, gaps);
         $finish;
     end
 

@@ -7,10 +7,11 @@ module fap_lane_tb ();
   localparam int WINDOWS = 126;
   localparam int SAMPLES = WINDOWS * 256;
   localparam int COLUMNS = 4096;
-  localparam int LINE_GAP = 600;        // idle cycles between the lines, long enough for a flush
+  localparam int DRAIN_LIMIT = 900;     // the two-lane latency limit, in cycles
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic arst_n = 1'b0;
 
   always #3.125 clk = ~clk;
 
@@ -114,9 +115,18 @@ module fap_lane_tb ();
   end
 
   // BACK END
+  // The last kept column of a window closes it. Every pixel of the window entered before the window's last sample,
+  // so a lane that sends this column later than the latency limit after that sample breaks the limit by itself.
+  int cycle = 0;
   int columns = 0;
+  int windows_out = 0;
+  int last_sample_cycle [WINDOWS];
+  int worst_drain = 0;
+  int ready_low = 0;
 
   always @(posedge clk) begin
+    cycle++;
+    if (rst_n && !smp_ready) ready_low++;
     if (rst_n && col_valid && col_ready) begin
       automatic logic [23:0] expected = expected_columns[columns];
       if (col_phase != expected[15:0] || col_first != expected[17] || col_last != expected[18] ||
@@ -125,21 +135,48 @@ module fap_lane_tb ();
         if (errors < 20) $display("column %0d: phase %04h first %0d last %0d bad %0d par %0d, expected %06h", columns,
                                   col_phase, col_first, col_last, col_bad, col_par, expected);
       end
+      if (expected[16]) begin
+        automatic int drain_cycles = cycle - last_sample_cycle[windows_out];
+        if (drain_cycles > DRAIN_LIMIT) begin
+          errors++;
+          $display("window %0d: last column %0d cycles after its last sample", windows_out, drain_cycles);
+        end
+        if (drain_cycles > worst_drain) worst_drain = drain_cycles;
+        windows_out++;
+      end
       columns++;
     end
     col_ready <= $urandom_range(7, 0) != 0;
   end
 
   // STIMULUS
-  int flushes = 0;
+  // The input stops after the first window, after one in the middle of the first line, after a padded window of
+  // the second line and at the end, while the lines follow each other without a gap. Each time every column of the
+  // windows taken must leave with no further sample.
+  int pauses = 0;
 
-  always @(posedge clk) if (rst_n && dut.flush_start) flushes++;
+  function automatic bit pause_after(input int window);
+    return window == 0 || window == 44 || window == WINDOWS / 2 + 50 || window == WINDOWS - 1;
+  endfunction
+
+  task automatic await_drain(input int windows_in);
+    automatic int waited = 0;
+    while (windows_out < windows_in && waited < 2 * DRAIN_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (windows_out != windows_in)
+      fail($sformatf("%0d of %0d windows out after %0d cycles with no sample", windows_out, windows_in, waited));
+    repeat (20) @(negedge clk);
+    if (!lane_idle) fail($sformatf("lane not idle after the pause that follows window %0d", windows_in - 1));
+    pauses++;
+  endtask
 
   initial begin
-    automatic int watchdog;
     c = 60 <<< 8;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    arst_n = 1'b1;
     repeat (4) @(negedge clk);
 
     // Coefficients over the four-phase bus, then read back one
@@ -161,10 +198,6 @@ module fap_lane_tb ();
     for (int s = 0; s < SAMPLES; s++) begin
       automatic int   window = s / 256;
       automatic logic ready;
-      if (s == SAMPLES / 2) begin
-        smp_valid = 1'b0;
-        repeat (LINE_GAP) @(negedge clk);
-      end
       while ($urandom_range(9, 0) == 0) begin
         smp_valid = 1'b0;
         @(negedge clk);
@@ -181,23 +214,22 @@ module fap_lane_tb ();
         ready = smp_ready;
         @(negedge clk);
       end while (!ready);
+      if (s % 256 == 255) last_sample_cycle[window] = cycle;
+
+      if (s % 256 == 255 && pause_after(window)) begin
+        smp_valid = 1'b0;
+        await_drain(window + 1);
+      end
     end
     smp_valid = 1'b0;
-
-    watchdog = 0;
-    while (columns < COLUMNS && watchdog < 4000) begin
-      @(posedge clk);
-      watchdog++;
-    end
-    repeat (20) @(posedge clk);
 
     if (columns != COLUMNS) fail($sformatf("%0d of %0d columns", columns, COLUMNS));
     if (peaks != WINDOWS) fail($sformatf("%0d of %0d peaks", peaks, WINDOWS));
     if (band_done_pulses != WINDOWS) fail($sformatf("%0d band-done pulses for %0d windows", band_done_pulses, WINDOWS));
-    if (flushes == 0) fail("no flush frame ran");
-    if (!lane_idle) fail("lane not idle at the end");
+    if (ready_low != 0) fail($sformatf("smp_ready low in %0d cycles", ready_low));
     if (errors != 0) fail($sformatf("%0d mismatches", errors));
-    $display("LANE TB PASS: %0d windows, %0d columns bit-exact, %0d flush frames started", WINDOWS, COLUMNS, flushes);
+    $display("LANE TB PASS: %0d windows, %0d columns bit-exact, %0d pauses drained, worst drain %0d cycles", WINDOWS,
+             COLUMNS, pauses, worst_drain);
     $finish;
   end
 

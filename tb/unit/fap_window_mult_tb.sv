@@ -6,6 +6,7 @@ module fap_window_mult_tb ();
 
     logic               clk = 1'b0;
     logic               rst_n = 1'b0;
+    logic               arst_n = 1'b0;
     logic               in_valid = 1'b0;
     logic               in_first = 1'b0;
     logic [7:0]         in_index = '0;
@@ -31,6 +32,7 @@ module fap_window_mult_tb ();
     fap_window_mult dut (
         .clk        (clk),
         .rst_n      (rst_n),
+        .arst_n     (arst_n),
         .scan_en    (1'b0),
         .in_valid   (in_valid),
         .in_first   (in_first),
@@ -66,6 +68,7 @@ module fap_window_mult_tb ();
         void'($urandom(7));
         repeat (3) @(posedge clk);
         rst_n <= 1'b1;
+        arst_n <= 1'b1;
         repeat (3) @(posedge clk);
 
         // LOAD AND READ BACK

@@ -31,14 +31,14 @@ if [ $status -eq 0 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); 
 
 python3 "$root/tb/unit/fft_vectors.py" --out "$work/vectors" || exit 1
 
-fft_sources=("$rtl/fap_fft_sdf.sv" "$rtl/fap_fft_stage.sv" "$rtl/fap_twiddle.sv" "$rtl/fap_twiddle_rom256.sv"
+fft_sources=("$rtl/fap_fft_sdf.sv" "$rtl/fap_fft_stage.sv" "$rtl/fap_fft_elastic.sv" "$rtl/fap_fft_elastic_stage.sv" "$rtl/fap_twiddle.sv" "$rtl/fap_twiddle_rom256.sv"
     "$rtl/fap_twiddle_rom64.sv" "$rtl/fap_twiddle_rom16.sv" "$rtl/fap_sram_1p64x64.sv"
     "$kit/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for config in "fft256 256 0" "ifft64 64 1"; do
+for config in "fft256_elastic 256 0 1" "ifft64 64 1 0"; do
     set -- $config
-    build "$1" --top-module fap_fft_tb -GN="$2" -GINVERSE="$3" "$root/tb/unit/fap_fft_tb.sv" "${fft_sources[@]}"
+    build "$1" --top-module fap_fft_tb -GN="$2" -GINVERSE="$3" -GELASTIC="$4" "$root/tb/unit/fap_fft_tb.sv" "${fft_sources[@]}"
     for seed in 1 2 3; do
-        "$work/obj_$1/tb" +vectors="$work/vectors/$1" +seed=$seed > "$work/$1_seed$seed.log" 2>&1
+        "$work/obj_$1/tb" +vectors="$work/vectors/${1%_elastic}" +seed=$seed > "$work/$1_seed$seed.log" 2>&1
         record $? "$1_seed$seed"
     done
 done
