@@ -22,10 +22,12 @@ HOLD_BEFORE ?=
         check-clock-compare-bad check-hold-area-bad check-eco-forecast-bad check-density-bad check-calibration-bad \
         checks-spare check-flow-spare check-spare-reach check-spare-reach-bad checks-revc check-flow-revc
 
-checks: check-assertions check-flow check-scan check-reset check-clock check-hold-area check-eco-forecast check-density
+checks: check-assertions check-flow check-scan check-reset check-clock check-hold-area check-eco-forecast check-density \
+        check-reset-paths
 checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-clock-compare-bad \
             check-hold-area-bad check-eco-forecast-bad check-density-bad check-grid-bad check-flow-eco-bad check-views-bad \
-            check-calibration-bad check-spare-reach-bad check-nopeak-mutants-bad check-one-lane-bad
+            check-calibration-bad check-spare-reach-bad check-nopeak-mutants-bad check-one-lane-bad \
+            check-reset-paths-bad
 
 check-clock check-eco-forecast check-clock-bad check-macro-window-bad: THREADS = 4
 
@@ -132,7 +134,8 @@ check-grid-bad:
 ECO_CELLS_CHANGED := 4370
 ECO_CELLS_MOVED := 2913
 checks-eco:
-	$(MAKE) check-flow-eco check-hold-area check-density check-clock check-scan check-grid CHECKS=build/checks-eco \
+	$(MAKE) check-flow-eco check-hold-area check-density check-clock check-scan check-grid check-reset-paths-eco \
+	    CHECKS=build/checks-eco \
 	    HOLD_DEF=$(ECO_BUILD)/8_eco.def PLACED_DEF=$(ECO_BUILD)/8_eco.def CLOCK_DB=$(ECO_BUILD)/8_eco.odb \
 	    CLOCK_SPEF=$(ECO_BUILD)/8_eco.spef SCAN_NETLIST=$(ECO_BUILD)/8_eco.v
 
@@ -163,26 +166,26 @@ derivative_checks = $(MAKE) check-hold-area check-density check-clock check-scan
     CLOCK_DB=$(2)/$(or $(4),7_final).odb CLOCK_SPEF=$(2)/$(or $(4),7_final)_@CORNER@.spef \
     SCAN_NETLIST=$(2)/$(or $(4),7_final).v
 
-checks-compact: check-flow-compact
+checks-compact: check-flow-compact check-reset-paths-compact
 	$(call derivative_checks,compact,$(COMPACT_BUILD),$(COMPACT_SETTINGS))
 
 check-flow-compact:
 	python3 checks/flow_result.py --reports $(COMPACT_BUILD)/reports --name fap_compact
 
-checks-low-power: check-flow-low-power
+checks-low-power: check-flow-low-power check-reset-paths-low-power
 	$(call derivative_checks,low-power,$(LOW_POWER_BUILD),$(LOW_POWER_SETTINGS))
 
 check-flow-low-power:
 	python3 checks/flow_result.py --reports $(LOW_POWER_BUILD)/reports --name fap_low_power
 
-checks-spare: check-flow-spare check-spare-reach
+checks-spare: check-flow-spare check-spare-reach check-reset-paths-spare
 	$(call derivative_checks,spare,$(SPARE_BUILD),$(SPARE_SETTINGS))
 
 check-flow-spare:
 	python3 checks/flow_result.py --reports $(SPARE_BUILD)/reports --name fap_spare
 
 # Revision C: the ECO's reports with no cell added, removed, resized or moved, and the same checks
-checks-revc: check-flow-revc
+checks-revc: check-flow-revc check-reset-paths-revc
 	$(call derivative_checks,revc,$(REVC_BUILD),$(SPARE_SETTINGS),8_eco)
 
 check-flow-revc:
@@ -291,6 +294,52 @@ check-nopeak-mutants:
 check-nopeak-mutants-bad:
 	checks/expect_failure.sh tests/cases/nopeak_mutants_bad/expected.txt -- \
 	    checks/nopeak_mutants.sh $(CHECKS)/nopeak_mutants_bad tests/cases/nopeak_mutants_bad/comment.sed
+
+# RESET PATHS
+# Paths from the reset synchronizers through the registers' preset and clear arcs, on each level's routed database,
+# one corner a session. Every level is timed on the flow's own extraction, since sign-off's is written only by the
+# views and, for revision A, for the ECO.
+.PHONY: checks-reset-paths check-reset-paths check-reset-paths-eco check-reset-paths-compact \
+        check-reset-paths-low-power check-reset-paths-spare check-reset-paths-revc check-reset-paths-bad
+RESET_PATHS := $(CHECKS)/reset_paths
+RESET_PATHS_BAD := tests/cases/reset_paths_bad
+RESET_PATHS_SDC := constraints/fap_func.sdc constraints/fap_eco.sdc
+checks-reset-paths: check-reset-paths check-reset-paths-eco check-reset-paths-compact check-reset-paths-low-power \
+                    check-reset-paths-spare check-reset-paths-revc
+check-reset-paths check-reset-paths-eco check-reset-paths-compact check-reset-paths-low-power check-reset-paths-spare \
+check-reset-paths-revc check-reset-paths-bad: THREADS = 4
+
+# $(call reset_paths,LEVEL,BUILD,STAGE,SUFFIX[,SDC]): BUILD/STAGE.odb on its extraction BUILD/STAGE SUFFIX.spef,
+# reported in $(RESET_PATHS)/LEVEL
+reset_paths = ROUTER="$(ROUTER)" CHECK_SPEF=$(2)/$(3)$(4).spef CHECK_SDC="$(or $(5),$(RESET_PATHS_SDC))" \
+    checks/reset_paths.sh $(2)/$(3).odb $(RESET_PATHS)/$(1)
+
+check-reset-paths:
+	$(call reset_paths,fap,$(BUILD),7_final,,constraints/fap_func.sdc)
+
+check-reset-paths-eco:
+	$(call reset_paths,fap_eco,$(ECO_BUILD),8_eco)
+
+check-reset-paths-compact:
+	$(call reset_paths,fap_compact,$(COMPACT_BUILD),7_final,_@CORNER@)
+
+check-reset-paths-low-power:
+	$(call reset_paths,fap_low_power,$(LOW_POWER_BUILD),7_final,_@CORNER@)
+
+check-reset-paths-spare:
+	$(call reset_paths,fap_spare,$(SPARE_BUILD),7_final,_@CORNER@)
+
+check-reset-paths-revc:
+	$(call reset_paths,fap_metal_eco,$(REVC_BUILD),8_eco,_@CORNER@)
+
+# A reset net 7 ns late, and constraints without aclk, on a hand-written layout of both synchronizers
+check-reset-paths-bad:
+	checks/expect_failure.sh $(RESET_PATHS_BAD)/expected.txt -- \
+	    env ROUTER="$(ROUTER)" CHECK_SDC=$(RESET_PATHS_BAD)/late_reset.sdc \
+	    checks/reset_paths.sh $(RESET_PATHS_BAD)/placed.def $(RESET_PATHS)/bad
+	checks/expect_failure.sh $(RESET_PATHS_BAD)/expected_no_path.txt -- \
+	    env ROUTER="$(ROUTER)" CHECK_SDC=$(RESET_PATHS_BAD)/one_clock.sdc \
+	    checks/reset_paths.sh $(RESET_PATHS_BAD)/placed.def $(RESET_PATHS)/bad_no_path
 
 # BENCH RUNS OUTSIDE SIGN-OFF
 # The top-level testbench on what sign-off's twelve runs leave out: one lane at its rated input, and the latency of
