@@ -456,3 +456,141 @@ run 038's arrivals and the Liberty.
        was added, since the flow's own slack moves by a few picoseconds between layouts with no change of path.
      - the records of fap_spare and revision C; fap_spare's register skew came out at 0.514 ns against 0.410,
        and stays open (runs/043-spare-revision-c-signoff.rst)
+
+Elastic FFT-256
+---------------
+
+The change that made the lane's FFT-256 elastic was reviewed from the specification (Lane FFT and drain, Rate
+and latency, Units), the interface specification (Pixel port), the RTL of the FFT, its butterfly stage, the elastic
+twiddle multiplier and the lane, and the two commits that brought the RTL and its tests. The RTL was already in
+and passed the bench. Cases that reading left open were run outside the project's checks, and none of these runs
+is part of them:
+
+- The FFT-256 alone on 300 random frames, compared bit for bit with the array algorithm, under 265 input
+  patterns: input in 1% to 100% of cycles at random, bursts and gaps of 1 to 700 cycles, 121 periodic patterns
+  of 1 to 129 cycles on and off, a pause of 1 to 600 cycles at a moving point of every frame, a core reset inside
+  every fifth frame, and 40 more runs from random register and macro contents. Every pause of 400 cycles or more
+  must end with all complete frames out. Monitors record the age of the queue's head word at each input taken in
+  step, the fetch margin, pending pairs overwritten, and inputs that pass their stage's output.
+- The top-level testbench at LANES = 1 on cases made with the case generator outside tests/cases: a line cut at
+  beat 60, 100 or 150 followed by a line whose pix_sol comes a set number of edges after line_active falls, three
+  lines back to back at one beat every four cycles, and one line with gaps of up to 1,000 cycles. At both lane
+  counts a monitor records how long each stored window waits for its sideband read.
+- Setup at the slow corner of the new paths, on the routed and extracted layouts of revision A and the
+  low-power derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - An input comes in step with a macro stage's output before the word it needs is in the read-ahead queue
+       ("input with no delay word"). The tightest case is a long burst at full rate that starts with the queue
+       full, not a run-ahead: the queue settles at one word, and the head word lands two cycles before it is used.
+     - minor
+     - None, since it cannot happen with the present read path, but the margin is one cycle. A copy of the stage
+       with one more cycle of read latency passes every pattern with none to spare, and one with two more fails,
+       so a change of the macro's capture or wrapper needs a deeper queue.
+     - the stage's assertion in every bench run; the FFT unit bench, which fails on the copy with two more
+       cycles; the extra FFT runs (head word at least two cycles old in both macro stages)
+   * - A pair is overwritten in write_word before its write is issued, or a first-half input overwrites a
+       difference in the macro before the word holding it is fetched.
+     - none
+     - None needed. Odd positions come at most every second input, and the pending write issues in the next cycle
+       with phase low, at the latest in the cycle of the next odd input, which loads write_word only at its end.
+       An input never passes its stage's output, since an input in step produces in the same cycle. The input of
+       element p + 1 is therefore taken only once the output has reached p + 1, and the word that the output
+       needed for p and p + 1, at the same address, was read four cycles or more before.
+     - the extra FFT runs: no pending pair overwritten, and no input ahead of its stage's output in any of the
+       eight stages
+   * - The fetch gate's modular comparison (the sign of written - (fetch_position + 2 - SPAN) in 10 bits) wraps,
+       and a word is fetched before its elements are written or fetching stops.
+     - none
+     - None needed. fetch_position advances only while the difference is 0 or more, and written never passes the
+       input count, which never passes the output position, so the difference stays between -2 and SPAN - 2, far
+       inside the 512 that 10 bits allow.
+     - the extra FFT runs (-2 to 120 at span 128, -2 to 56 at span 64); a copy with the count as wide as the span
+       fails in the first frame
+   * - Reset and the first frame: a stage sends an element before its first block has entered, or uses a delay
+       register, queue entry or macro word from before the reset.
+     - none
+     - None needed. Every output position resets to SPAN, in the second half of a block, so the first SPAN inputs
+       are only stored. fetch_position resets to SPAN and written to 0, so the first fetch waits for the first
+       pair written after the reset. The twiddle index counts samples from reset, as the stage index does.
+     - test=reset_core; the extra FFT runs with core resets inside frames and from random register and macro
+       contents, all bit for bit
+   * - A burst after a long run-ahead: the output has run through a first half and waits at the second, the
+       queue is empty, and the input comes back at one sample a cycle.
+     - none
+     - None needed. The fetch gate closes only while the output leads the input by more than SPAN - 13 elements,
+       which the input must bring before it meets the output, and a word is in the queue within seven cycles of
+       its pair being taken.
+     - the FFT unit bench (pauses of 512 cycles); the extra FFT runs with pauses at every offset of a frame and
+       bursts of 1 to 700 samples
+   * - Frame tags and out_first after a drain: a frame's first slot leaves before its last sample has entered,
+       so the lane takes the previous tag or none, or out_first marks another slot.
+     - none
+     - None needed. Slot 0 of a frame needs the first stage's element 127, a sum that comes in step with sample
+       255, so fft_tag_pop comes after fft_frame_end has counted the frame. Every frame is real, and out_first
+       decodes the last stage's index, which counts from reset.
+     - test=pause_latency (windows behind pauses of 20,000 cycles); the FFT unit bench and the extra FFT runs check
+       out_first at every slot, and in every pattern slot 0 left 20 and slot 255 275 cycles after the frame's last
+       sample. Sign-off's mutants run on the top-level testbench only, where the one that moves out_first to slot 2
+       survives.
+   * - The 255-cycle inverse FFT window and the reorder buffer: the next read's first bin misses step 0 of the
+       frame after the last flush frame, two reads start in one window, a read falls behind its window, or the
+       reorder buffer gets a third window.
+     - none
+     - None needed. The first bin reaches the inverse FFT five cycles after ifft_free (start register, rd_en and
+       the three-cycle read), so a start at flush step 59 lands on step 0 and a later one waits in IFFT_READ at
+       count 0. ifft_next_read and sideband_start allow one start a window, and windows_after_read keeps the
+       reorder buffer to two windows. Since the drain latency is fixed, a lane stores windows at least 256 cycles
+       apart, and window w + 2 writes its first bin 258 cycles or more after window w's bin 254 has left the FFT,
+       while w's read takes 128 cycles from its start.
+     - the lane's assertions on the frame counters and tag queues; make check-one-lane (worst latency 1,041
+       cycles); the extra top-level runs: every read started at most 2 cycles after its window was stored, at one
+       and two lanes, gaps included
+   * - lane_idle and the coefficient bus: a coefficient write reaches the window memory while a lane still takes
+       samples.
+     - none
+     - None needed. A coefficient access is refused unless the block is disabled and idle, idle needs every
+       lane_idle, and lane_idle needs windows_in_fft at 0, which counts a window from its first sample to its
+       stored bins, and every later unit empty. The window memory is read only in the cycle that takes a sample,
+       and a disabled, idle distributor takes none. The change only removed the flush term.
+     - the window multiply's assertion (sample during a coefficient access); test=axi_collide, which writes a
+       coefficient only inside a line. No run writes one between a line's last beat and the lanes going idle.
+   * - One lane with the overlap store: the interface specification lets the line after a cut line send pix_sol
+       128 cycles after the first clk edge at which STATUS.line_active reads 0. The padding ends with the lane FIFO
+       full of window 62's second half just as the overlap store starts to replay its first half, so the FIFO
+       frees its first entry only when that replay of 128 samples is done.
+     - minor
+     - None. The figure is exact for cuts at beats 60, 100 and 150: a pix_sol sampled 128 edges after the first
+       edge at which a STATUS read returns 0 loses no beat, and one sampled an edge earlier loses the first beat
+       and cuts the line. The rule has no margin and must be counted as the interface specification words it.
+       Lines back to back at one beat every four cycles lose nothing.
+     - no run of the project, since make check-one-lane sends one line; the extra top-level runs at LANES = 1
+   * - Scan and the clock gating of the new enables.
+     - none
+     - None needed. Synthesis gates the registers enabled by produce, by the delay-register entry decode, by
+       read_landed and by the twiddle steps, with sg13g2_slgcp_1 and its test enable on scan_en, and the wrapper
+       holds the macro's enable low in shift. The elastic twiddles' table registers load in every cycle and have
+       no gate (96 flops in revision A's netlist), which costs clock power only.
+     - the scan flush of revision A's routed netlist (25,353 flops on 16 chains); the enables' timing in the next
+       row
+   * - Timing: the read multiplexers of the delay registers of stages 3 to 8 (up to 32 entries of 32 bits,
+       selected by the output position), the in-step compare on the gates' enables, and the fetch comparison in
+       front of the macro's A_MEN.
+     - none
+     - None needed. At the slow corner on the extracted wires, revision A and the low-power derivative keep at
+       least 0.417 and 0.464 ns on the butterfly registers behind the multiplexers, 0.533 and 0.517 ns on the
+       delay registers, 1.541 and 1.849 ns on the gate enables fed from the stages, and 1.110 and 1.037 ns at A_MEN
+       after the 10-bit subtraction and the macro's 0.486 ns setup.
+     - setup of these paths on both routed layouts, timed for this review; CI's timing of every level
+   * - The macro's output changes on the write that lands between a read and its two-cycle capture.
+     - none
+     - None needed. Reads and writes issue on opposite phases, so A_REN is never high with A_WEN, and the kit's
+       model keeps A_DOUT on a write without A_REN. This rests on the model, as the lockstep stage did.
+     - every bench run through the kit's model
