@@ -3,58 +3,64 @@ Integration notes
 
 These notes are for the chip integration team. The block is one flat hard macro of 3,030 by 2,090 µm in IHP
 SG13G2, clocked at 160 MHz, or of 2,874 by 1,983 µm in the compact and low-power derivatives (below). Its
-ports and their behaviour are in the interface specification (doc/interface.rst), and its function, floorplan and
-clocking in the specification (doc/plan.rst).
+ports and their behaviour are in the interface specification, and its function, floorplan and clocking in the
+specification.
+
+The figures are those of run 051, whose six layouts were built from the RTL with the elastic FFT-256 (run 049).
+Revisions A and B passed their whole sign-offs in run 051, and those of the other four levels have not finished.
+For those levels the slacks, transitions and cell areas are the flow's own reports, which time the flow's
+extraction, and a figure that only sign-off measures is given as release 1.3's, whose layouts were built from the
+earlier RTL.
 
 Revisions
 ---------
 
-Two revisions ship, and both passed their whole sign-off. Revision B is the one to take for continuous duty
-beside the furnace, since it holds 60 ps of hold uncertainty and 0.8 ns transitions on data nets, where revision
-A holds 40 ps and 1.2 ns. Revision B is a script on revision A's routed layout with no functional change. Its
-function, ports, pins, outline, macros, clock tree and supply grid are those of revision A, so the SoC can take
-either in the same place with the same connections. The compact derivative carries revision B's figures in a die
-10% smaller, as a hard macro of its own with its own pin positions.
+Two revisions ship. Revision B is the one to take for continuous duty beside the furnace, since it holds 60 ps of
+hold uncertainty and 0.8 ns transitions on data nets, where revision A holds 40 ps and 1.2 ns. Revision B is a
+script on revision A's routed layout with no functional change. Its function, ports, pins, outline, macros, clock
+tree and supply grid are those of revision A, so the SoC can take either in the same place with the same
+connections. The compact derivative carries revision B's figures in a die 10% smaller, as a hard macro of its own
+with its own pin positions.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run)
+   * - figure
      - revision A
      - revision B
    * - hold uncertainty, data transition limit
      - 40 ps, 1.2 ns
      - 60 ps, 0.8 ns
-   * - whole sign-off (018, 019)
+   * - whole sign-off
+     - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 30 checks
-   * - setup slack, slow, func (018, 019)
-     - +0.157 ns
-     - +0.166 ns
-   * - hold slack, fast / slow, func (018, 019)
-     - +0.031 / +0.207 ns
-     - +0.033 / +0.190 ns
-   * - worst data transition, slow (018, 019)
-     - 1.157 ns
-     - 0.722 ns
-   * - cells added / resized / moved (017)
+   * - setup slack, slow, func
+     - +0.252 ns
+     - +0.252 ns
+   * - hold slack, fast / slow, func
+     - +0.079 / +0.163 ns
+     - +0.088 / +0.199 ns
+   * - worst data transition, slow
+     - 1.151 ns
+     - 0.723 ns
+   * - cells added / resized / moved
      -
-     - 326 / 44 / 25 of 145,691
-   * - nets rerouted (017)
+     - 145 / 56 / 40 of 151,388
+   * - nets rerouted
      -
-     - 817
-   * - cell area (019)
-     - 2,875,091 µm²
-     - 2,877,878 µm²
+     - 390
+   * - cell area
+     - 2,959,014 µm²
+     - 2,960,518 µm²
 
-The 326 added cells are 306 hold cells and 20 buffers. The two abstracts differ only in the antenna figures of
-two port nets that the ECO rerouted, res_data[8] and scan_en (run 020).
+The 145 added cells are 127 hold buffers and 18 buffers of the slew repair. The two abstracts differ only in the
+antenna figures of scan_en, whose net the ECO rerouted.
 
 Hand-off views
 --------------
 
-``make views`` builds both revisions' views, each into a folder of its own, and ``make views-base`` or
-``make views-eco`` builds one of them. Each corner's SPEF is sign-off's own extraction of that revision at that
+``make views`` builds the views of all six layouts, each into a folder of its own, and ``make views-base`` or
+``make views-eco`` builds one revision's. Each corner's SPEF is sign-off's own extraction of that revision at that
 corner, and each corner's Liberty is written from it, in a session with that corner alone and from the
 functional SDC without its driving cells. Revision B's SDC adds constraints/fap_eco.sdc to each mode's own.
 
@@ -100,7 +106,8 @@ functional SDC without its driving cells. Revision B's SDC adds constraints/fap_
 checks/views_readback.sh reads one views folder back as the chip would. It reads the abstract and each Liberty
 with the kit's LEFs, links the netlist against the kit's cells and macros and reads each corner's SPEF onto it,
 links a wrapper around fap_top against the abstract, compares the GDS top cell with the abstract's size, and
-times the results port from the Liberty, the netlist and the database. Both revisions' views passed it (run 020).
+times the results port from the Liberty, the netlist and the database. The views of all six layouts of run 051
+passed it (make check-views).
 
 Pins
 ----
@@ -159,15 +166,19 @@ the mean insertion delay ahead of the registers that talk to the block.
      - slow
      - fast
    * - clk registers, min / mean / max
-     - 1.539 / 1.635 / 1.793 ns
-     - 0.703 / 0.747 / 0.838 ns
+     - 1.652 / 1.789 / 2.202 ns
+     - 0.772 / 0.839 / 1.013 ns
    * - aclk registers, mean
-     - 1.737 ns
-     - 0.783 ns
+     - 1.900 ns
+     - 0.921 ns
 
-These are the clock report's figures (checks/clock_report.tcl) on revision A's layout of run 014, which run 018
-rebuilt byte-identical. Revision B adds nothing to the tree, and its clock report gave 0.254 ns of clk skew and
-macro clocks 0.308 to 0.447 ns ahead of the registers at slow (run 019).
+These are the clock report's figures (checks/clock_report.tcl) on revision A's layout of run 051, with the flow's
+own extraction. Sign-off's timing of the same layout puts the mean arrival at 1.954 ns at slow and 0.914 ns at
+fast for the clk registers, and at 2.083 and 0.980 ns for the aclk registers. Revision B adds nothing to the tree,
+and its clock report gave 0.558 ns of clk skew, against 0.549 ns on revision A, and macro clocks 0.254 to 0.453 ns
+ahead of the registers at slow. On both revisions three column memories lead by less than the specification's
+0.3 ns (0.253 to 0.280 ns at slow), which signoff/pending lists. Sign-off's setup and hold of every macro path
+pass on both.
 
 - ``aclken`` must be high in each clk cycle that ends on a rising edge of the SoC's AXI clock, and low in the
   others. It gates clk into aclk inside the block, and the SoC's AXI clock itself does not enter it.
@@ -218,38 +229,40 @@ They are counted from the mean clock arrival at the block's registers, and every
      - 6.25 ns to the first synchronizer flop, no hold check
      -
 
-The classifier takes res_data straight into its threshold compare, so the block drives it from a register at
-the east edge.
+The classifier takes res_data straight into its threshold compare, so the block drives it from a register at the
+east edge. Both revisions meet every budget at sign-off, with +0.970 ns (A) and +0.900 ns (B) of output setup at
+res_data at slow.
 
 Timing views at the results port
 --------------------------------
 
-The Liberty's delay arcs leave out the block's 5% OCV derate, while its setup arcs include it. The chip
-must therefore derate the block's delay arcs by its own 5%, as it does its own cells, and add its setup
-uncertainty to the setup arcs. Read without the derate, the slow clock-to-output at res_data is 2.862 ns in
-place of 3.006 ns. Note also that the views leave out exceptions with -through or -to, which here are only the
-two-cycle macro reads inside the block.
+The Liberty's delay arcs leave out the block's 5% OCV derate, while its setup arcs include it. The chip must
+therefore derate the block's delay arcs by its own 5%, as it does its own cells, and add its setup uncertainty to
+the setup arcs. Read without the derate, revision A's slow clock-to-output at res_data is 2.839 ns in place of
+2.981 ns. Note also that the views leave out exceptions with -through or -to, which here are only the two-cycle
+macro reads inside the block.
 
-The read-back timed the results port with the chip's view of the block (Liberty, 5% derate, 190 ps setup
-uncertainty, 20 fF on each output, ideal clk edge) and with the block's own database and SPEF. The two agreed
-within 1 ps at every corner of both revisions (run 020). Clock-to-output is counted from the clk pin, and setup
-at res_ready is the time that res_ready must arrive at its pin ahead of a clk edge there, uncertainty included.
+The figures below are the chip's view of the block, as the read-back's wrapper session times it. They are read
+from the Liberty tables at an ideal clk edge and at 20 fF on each output, between the tables' load points, with
+the 5% derate on the delay arcs and 190 ps of setup uncertainty added to the setup arcs. Clock-to-output is
+counted from the clk pin and is the worse of rise and fall, and setup at res_ready is the time that res_ready
+must arrive at its pin ahead of a clk edge there, uncertainty included.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 020)
+   * - figure (views)
      - revision A, slow / typ / fast
      - revision B, slow / typ / fast
    * - clock-to-output, res_data (worst bit)
-     - 3.006 / 1.911 / 1.278 ns
-     - 3.008 / 1.911 / 1.278 ns
+     - 2.981 / 1.960 / 1.365 ns
+     - 3.042 / 1.991 / 1.381 ns
    * - clock-to-output, res_valid
-     - 2.675 / 1.755 / 1.218 ns
-     - 2.673 / 1.753 / 1.217 ns
+     - 2.861 / 1.888 / 1.318 ns
+     - 2.851 / 1.881 / 1.312 ns
    * - setup at res_ready
-     - -0.478 / -0.318 / -0.206 ns
-     - -0.474 / -0.315 / -0.204 ns
+     - -0.154 / -0.133 / -0.105 ns
+     - -0.148 / -0.127 / -0.100 ns
 
 Line timing
 -----------
@@ -298,31 +311,31 @@ its 48th word, in the burst of window 0, and the other nine lost no word.
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps (Pins), which the SoC joins from TopMetal2. The static IR
-limit of 3% a rail is the SoC's total, and the block takes 2% of it (21.6 mV at 1.08 V). Sign-off measured
-0.068% on VDD and 0.058% on VSS in both revisions (runs 018 and 019), with feed points where an assumed SoC
-TopMetal2 pattern of straps every 151.2 µm east-west crosses the block's straps. These are 560 points on VDD at
-y = 75.6 to 2,041.2 µm and 520 on VSS at y = 151.2 to 1,965.6 µm (signoff/fap_power.toml, generated by
-flow/power_sources.py). The figures hold for that pattern only, and a sparser SoC grid raises the block's drop. The sustained workload drew
-135.2 mW (runs 018 and 019).
+The block's supply pins are its TopMetal1 straps (Pins), which the SoC joins from TopMetal2. The static IR limit
+of 3% a rail is the SoC's total, and the block takes 2% of it (21.6 mV at 1.08 V). Sign-off measured 0.073% on VDD
+on revision A, 0.075% on revision B and 0.061% on VSS on both, with feed points where an assumed SoC TopMetal2
+pattern of straps every 151.2 µm east-west crosses the block's straps. These are 560 points on VDD at y = 75.6 to
+2,041.2 µm and 520 on VSS at y = 151.2 to 1,965.6 µm (signoff/fap_power.toml, generated by flow/power_sources.py).
+The figures hold for that pattern only, and a sparser SoC grid raises the block's drop. The sustained workload
+drew 123.4 mW on both revisions.
 
 Scan
 ----
 
-16 chains run on clk, from scan_in[i] to scan_out[i], stitched by placement, with 1,568 or 1,569 flops each
-(25,095 in all, scan flush of run 019). scan_en selects shift, at 25 MHz (40 ns), and must be low in operation.
-The four reset synchronizer flops are not on a chain. Setup in shift had 5.938 ns of slack in both revisions
-(runs 018 and 019).
+16 chains run on clk, from scan_in[i] to scan_out[i], stitched by placement, with 1,584 or 1,585 flops each
+(25,353 in all, scan flush of both revisions in run 051). scan_en selects shift, at 25 MHz (40 ns), and must be
+low in operation. The four reset synchronizer flops are not on a chain. Setup in shift had 5.787 ns of slack on
+both revisions.
 
 Fill and rule checks
 --------------------
 
 The GDS carries the kit's filler cells in every free row site but no metal or active fill, so the kit's density
-rules were not run on it. We leave fill to chip integration, where it is drawn over the whole die at once, and
-the chip's density run must cover the block's area. The block's sign-off ran the kit's main DRC deck clean on
-both revisions and on the compact derivative. Its extra rule set ran on each layout in a run of its own, 85
-minutes on revision A (run 015), 87 on revision B (run 023) and 76 on the derivative (run 029), and found no
-marker on any of them.
+rules were not run on it. We leave fill to chip integration, where it is drawn over the whole die at once, and the
+chip's density run must cover the block's area. The block's sign-off ran the kit's main DRC deck clean on both
+revisions in run 051 and on all six layouts in release 1.3. The kit's extra rule set has not been run on run 051's
+layouts. On the earlier layouts it ran in runs of its own, 85 minutes on revision A (run 015), 87 on revision B
+(run 023) and 76 on the compact derivative (run 029), and found no marker on any of them.
 
 Compact derivative
 ------------------
@@ -350,22 +363,18 @@ macro of its own.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 027)
+   * - figure
      - compact derivative
-   * - whole sign-off
-     - SIGNOFF PASS, 29 checks
-   * - setup slack, slow, func / shift
-     - +0.480 / +5.965 ns
+   * - setup slack, slow, func
+     - +0.083 ns
    * - hold slack at 60 ps, fast / slow, func
-     - +0.058 / +0.161 ns
-   * - worst data transition, slow
-     - 0.666 ns (limit 0.8)
-   * - clock transition at the registers, typical
-     - 117.3 ps
-   * - cell area, utilization
-     - 2,877,834 µm², 72.9%
-   * - power, test=workload
-     - 136.3 mW
+     - +0.038 / +0.173 ns
+   * - data transitions over 0.8 ns, slow
+     - none
+   * - cell area
+     - 2,952,332 µm²
+   * - power, test=workload (release 1.3)
+     - 136.2 mW
 
 Pins
 ~~~~
@@ -412,9 +421,10 @@ Clocks
 ~~~~~~
 
 ``clk`` enters at the south edge at x = 1,980.00 µm, where the derivative's tree is rooted. The port budgets and
-timing views count from the mean arrival at its registers, as in revisions A and B. The figures below are the
-clock report's (checks/clock_report.tcl) on the derivative's own extraction, which run 024 calibrated against
-sign-off's. Revision A's tree read 1.785 ns mean at slow on the same kind of extraction.
+timing views count from the mean arrival at its registers, as in revisions A and B. The clock report
+(checks/clock_report.tcl) has not been run on run 051's layout of the derivative, so the figures below are
+release 1.3's, on the derivative's own extraction, which run 024 calibrated against sign-off's. Run 051's
+revision A reads 1.789 ns mean at slow on the same kind of extraction (Clocks and resets).
 
 .. list-table::
    :header-rows: 1
@@ -432,23 +442,22 @@ sign-off's. Revision A's tree read 1.785 ns mean at slow on the same kind of ext
      - 0.345 to 0.494 ns
      - 0.126 to 0.225 ns
 
-The register skew is 0.344 ns at slow and 0.205 ns at fast without derates.
+The register skew of release 1.3 was 0.344 ns at slow and 0.205 ns at fast without derates.
 
-The derivative's views, read back as those of revisions A and B (Timing views at the results port), agree with
-its own database within 1 ps at every corner at the results port. Its clock-to-output at res_data is 0.43 ns
-shorter than revision A's at slow:
+The derivative's views, read as those of revisions A and B (Timing views at the results port), give the figures
+below. Its clock-to-output at res_data is 0.34 ns shorter than revision A's at slow:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (views read-back, slow / typ / fast)
+   * - figure (views, slow / typ / fast)
      - compact derivative
    * - clock-to-output, res_data (worst bit)
-     - 2.572 / 1.651 / 1.122 ns
+     - 2.637 / 1.715 / 1.179 ns
    * - clock-to-output, res_valid
-     - 2.506 / 1.615 / 1.101 ns
+     - 2.572 / 1.684 / 1.166 ns
    * - setup at res_ready
-     - -0.537 / -0.315 / -0.183 ns
+     - +0.011 / +0.003 / +0.003 ns
 
 Budgets, power and differences
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,9 +466,9 @@ The port budgets of Timing budgets hold unchanged. The block's share of the IR l
 feed points follow the same assumed SoC pattern of TopMetal2 straps every 151.2 µm: 481 points on VDD at
 y = 75.6 to 1,890.0 µm and 494 on VSS at y = 151.2 to 1,965.6 µm (signoff/fap_compact_power.toml).
 
-Sign-off measured 0.090% of static drop on VDD (1.08 mV) and 0.069% on VSS, and 136.3 mW in the sustained
-workload (run 027). Revision A measured 0.068% and 0.058% with the same pattern on its larger die. As there,
-the figures hold for that pattern only.
+On release 1.3's layouts, sign-off measured 0.090% of static drop on VDD (1.08 mV) and 0.069% on VSS on the
+derivative (run 027), where revision A measured 0.068% and 0.058% with the same pattern on its larger die. As
+there, the figures hold for that pattern only.
 
 Against revisions A and B the derivative differs in these points, and in no other that the SoC sees:
 
@@ -467,68 +476,68 @@ Against revisions A and B the derivative differs in these points, and in no othe
 - the clock insertion delay and the timing views
 - its own feed points and static drop
 - its back end's macros stand against its east edge, with a 280 µm channel at the results pins, and its
-  half-spectrum pair 116 µm from them (doc/plan.rst, Compact derivative)
+  half-spectrum pair 116 µm from them (the specification, Compact derivative)
 
 Low-power derivative
 --------------------
 
 The low-power derivative (fap_low_power) is the compact derivative with a clock tree that ends at the clock
 gates, whose gates of one enable are merged where they lie close and drive only buffers, for 19% less power on the
-workload. Its RTL, netlist, outline, pins, supply straps, feed points, port budgets and figures are the compact
-derivative's, and so is its placement, byte for byte. Its sign-off configuration is signoff/fap_low_power.toml,
-and it is built in build/low_power (``make low-power``). It is signed off (runs/038-low-power-signoff.rst) and
-ships in releases 1.2 and 1.3 (runs/039-release-1.2.rst, runs/047-release-1.3.rst).
+workload in release 1.3. Its RTL, netlist, outline, pins, supply straps, feed points and port budgets are the
+compact derivative's, and so is its placement, byte for byte. Its sign-off configuration is
+signoff/fap_low_power.toml, and it is built in build/low_power (``make low-power``). It signed off in run 038 and
+ships in releases 1.2 and 1.3 (runs 039 and 047).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (runs 038 and 039)
+   * - figure
      - compact derivative
      - low-power derivative
-   * - power, test=workload, typical
-     - 136.3 mW
-     - 111.0 mW
-   * - clock network power
+   * - setup slack, slow, func
+     - +0.083 ns
+     - +0.402 ns
+   * - hold slack at 60 ps, fast / slow
+     - +0.038 / +0.173 ns
+     - +0.082 / +0.299 ns
+   * - cell area
+     - 2,952,332 µm²
+     - 2,821,149 µm²
+   * - power, test=workload, typical (release 1.3)
+     - 136.2 mW
+     - 110.9 mW
+   * - clock network power (release 1.3)
      - 49.9 mW
      - 25.2 mW
-   * - setup slack, slow, func
-     - +0.480 ns
-     - +0.258 ns
-   * - hold slack at 60 ps, fast / slow
-     - +0.058 / +0.161 ns
-     - +0.067 / +0.270 ns
-   * - clock latency at slow (sign-off)
+   * - clock latency at slow, sign-off (release 1.3)
      - 1.825 ns
      - 2.121 ns
-   * - clock slew at the registers, typical
-     - 117 ps
-     - 97 ps
-   * - static IR drop, worst rail
+   * - static IR drop, worst rail (release 1.3)
      - 0.090%
      - 0.120%
 
-Against the compact derivative it differs in the clock tree (973 gates in place of 2,807, 4,100 buffers in place
-of 4,095, 75,223 µm² of tree cells in place of 234,235), the insertion delay and so the timing views, and the
-power. Every gated register sits behind a gate and a buffer, so the insertion is about 0.3 ns longer. The SoC
-sees it as a shift of the Liberty view's clock-to-output at res_data and of setup and hold at every input. The
-views of ``make views-low-power`` (build/low_power/views), read back as those of the other layouts, agree with the
-derivative's own database within 1 ps at the results port (release 1.2):
+Against the compact derivative it differs in the clock tree (1,240 clock gates in place of 2,815 in run 051's
+netlists), the insertion delay and so the timing views, and the power. Every gated register sits behind a gate
+and a buffer. The SoC sees the tree as a shift of the Liberty view's clock-to-output and of setup and hold at
+every input. In the views of ``make views-low-power`` (build/low_power/views), read as those of the other
+layouts, the clock-to-output at res_data is 0.031 ns shorter than the compact derivative's at slow and the setup
+at res_ready 0.487 ns lower:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (views read-back, slow / typ / fast)
+   * - figure (views, slow / typ / fast)
      - compact derivative
      - low-power derivative
    * - clock-to-output, res_data (worst bit)
-     - 2.572 / 1.651 / 1.122 ns
-     - 2.807 / 1.813 / 1.240 ns
+     - 2.637 / 1.715 / 1.179 ns
+     - 2.606 / 1.706 / 1.181 ns
    * - clock-to-output, res_valid
-     - 2.506 / 1.615 / 1.101 ns
-     - 2.708 / 1.755 / 1.201 ns
+     - 2.572 / 1.684 / 1.166 ns
+     - 2.529 / 1.657 / 1.145 ns
    * - setup at res_ready
-     - -0.537 / -0.315 / -0.183 ns
-     - -0.457 / -0.282 / -0.177 ns
+     - +0.011 / +0.003 / +0.003 ns
+     - -0.475 / -0.309 / -0.207 ns
 
 Spare cells and revision C
 --------------------------
@@ -537,16 +546,16 @@ fap_spare is the low-power derivative with 1,758 spare cells designed in, and re
 change made on it with those cells and metal alone. Both have the compact derivative's outline, pins, supply
 straps, feed points and port budgets, and fap_spare's cells, fill and places are revision C's, byte for byte.
 Their sign-off configurations are signoff/fap_spare.toml and signoff/fap_metal_eco.toml, and they are built in
-build/spare and build/revc (``make spare``, ``make metal-eco``). Both are signed off
-(runs/043-spare-revision-c-signoff.rst) and ship in release 1.3 (runs/047-release-1.3.rst).
+build/spare and build/revc (``make spare``, ``make metal-eco``). Both signed off in run 043 and ship in release
+1.3 (run 047).
 
 Spare population
 ~~~~~~~~~~~~~~~~
 
 Spares stand in 73 clusters: 70 on a grid of 10 by 7 over the core, 285 by 280 µm, and three among the aclk
 registers of the AXI slave, register file and memory access unit. Every spare of a kind lies within 350 µm, in x
-plus y, of any point of the rows (largest 316 µm), and every aclk register within 283 µm of an aclk spare flop
-(checks/spare_reach.py on the placed layout).
+plus y, of any point of the rows (largest 308 µm), and every aclk register within 223 µm of an aclk spare flop
+(checks/spare_reach.py on run 051's placed layout).
 
 .. list-table::
    :header-rows: 1
@@ -586,16 +595,16 @@ plus y, of any point of the rows (largest 316 µm), and every aclk register with
 
 Instances are named spare_CLUSTER_KIND_N (grid clusters c0r0 to c9r6, register-file clusters rf0 to rf2, aclk
 flops spare_rfN_aclk_sdfrbpq_1_N). The logic and tie cells are dont_touch in the database; a change clears it on
-the cells it uses. The spare flops lengthen the 16 scan chains to 1,568 to 1,589 flops, so the test program of
-fap_spare and revision C differs from the other layouts'. A spare flop drives only the next scan input until a
-change uses it.
+the cells it uses. The spare flops lengthen the 16 scan chains to 1,585 to 1,604 flops (25,505 in all, in run
+051's netlists of both), so the test program of fap_spare and revision C differs from the other layouts'. A spare
+flop drives only the next scan input until a change uses it.
 
 Revision C
 ~~~~~~~~~~
 
-Revision C adds IRQ_STATUS bit 3 (no_peak) and IRQ_ENABLE bit 3 (doc/interface.rst, Invalid peaks). Every other
-layout reads both bits as 0 and ignores writes to them, so software tells the revisions apart by writing 1 to
-IRQ_ENABLE bit 3 and reading it back. Nothing else changes at the ports.
+Revision C adds IRQ_STATUS bit 3 (no_peak) and IRQ_ENABLE bit 3 (the interface specification, Invalid peaks).
+Every other layout reads both bits as 0 and ignores writes to them, so software tells the revisions apart by
+writing 1 to IRQ_ENABLE bit 3 and reading it back. Nothing else changes at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -613,35 +622,36 @@ IRQ_ENABLE bit 3 and reading it back. Nothing else changes at the ports.
      - enables no_peak into irq, reset 0
      - reads 0, ignores writes
 
-Both signed off with setup +0.488 ns at slow, hold +0.046 ns at fast, 112.7 mW on the workload and a clock
-latency of 2.239 ns at slow, 0.12 ns more than the low-power derivative's. Their register skew is 0.514 ns,
-against the low-power derivative's 0.410 ns, and the results port's registers sit late in the spread, so their
-timing views at the results port move by more than the mean insertion. The views of ``make views-spare`` and
-``make views-revc``, read back against their own databases, agree within 2 ps:
+The flow's reports of run 051 give both setup +0.256 ns at slow and hold +0.079 ns at fast. In release 1.3 both
+signed off with 112.7 mW on the workload and a clock latency of 2.239 ns at slow, 0.12 ns more than the low-power
+derivative's. Their register skew was 0.514 ns, against the low-power derivative's 0.410 ns, and the results
+port's registers sat late in the spread, so their timing views at the results port moved by more than the mean
+insertion. In run 051's views of ``make views-spare`` and ``make views-revc``, read as those of the other layouts,
+fap_spare's clock-to-output at res_data is 0.353 ns longer than the low-power derivative's at slow:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (views read-back, slow / typ / fast)
+   * - figure (views, slow / typ / fast)
      - low-power derivative
      - fap_spare
      - revision C
    * - clock-to-output, res_data (worst bit)
-     - 2.807 / 1.813 / 1.240 ns
-     - 3.128 / 1.973 / 1.305 ns
-     - 3.129 / 1.973 / 1.306 ns
+     - 2.606 / 1.706 / 1.181 ns
+     - 2.959 / 1.871 / 1.272 ns
+     - 2.959 / 1.871 / 1.272 ns
    * - clock-to-output, res_valid
-     - 2.708 / 1.755 / 1.201 ns
-     - 3.051 / 1.928 / 1.278 ns
-     - 3.051 / 1.928 / 1.278 ns
+     - 2.529 / 1.657 / 1.145 ns
+     - 2.858 / 1.811 / 1.235 ns
+     - 2.858 / 1.811 / 1.235 ns
    * - setup at res_ready
-     - -0.457 / -0.282 / -0.177 ns
-     - -0.781 / -0.450 / -0.257 ns
-     - -0.781 / -0.450 / -0.257 ns
+     - -0.475 / -0.309 / -0.207 ns
+     - -0.560 / -0.312 / -0.189 ns
+     - -0.560 / -0.312 / -0.189 ns
 
-The block's own budgets at the results port hold at sign-off (output setup +1.025 ns at slow), since they count
-from the tree's mean arrival.
+In release 1.3 the block's own budgets at the results port held at sign-off (output setup +1.025 ns at slow),
+since they count from the tree's mean arrival.
 
-The ECO (flow/metal_eco.tcl) used 23 spares (3 flops, 19 gates and a buf_4) and rerouted 51 nets. Its new
-register inputs have at least +1.149 ns of setup and +0.202 ns of hold at either corner on the flow's extraction
-(build/revc/reports/8_eco_new_paths.txt).
+The ECO (flow/metal_eco.tcl) used 29 spares (3 flops, 21 gates and 5 buf_4) and rerouted 67 nets in run 051. Its
+new register inputs have at least +1.278 ns of setup and +0.247 ns of hold at either corner on the flow's
+extraction (build/revc/reports/8_eco_new_paths.txt).
