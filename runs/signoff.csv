@@ -15,39 +15,39 @@ fap,setup_slack_ns,0.15745
 fap,synth_cells,118399
 fap,timed_endpoints,112286
 fap,wire_length_um,7.37557e+06
-fap_compact,bench_latency_cycles,887
+fap_compact,bench_latency_cycles,786
 fap_compact,bench_line_cycles,8192
-fap_compact,cell_area_um2,2.87783e+06
+fap_compact,cell_area_um2,2.95233e+06
 fap_compact,core_area_um2,5.58746e+06
 fap_compact,die_area_um2,5.69914e+06
 fap_compact,excepted_endpoints,1672
 fap_compact,exceptions,8
-fap_compact,hold_slack_ns,0.057628
+fap_compact,hold_slack_ns,0.034574
 fap_compact,max_delays_ns,6.25
 fap_compact,multicycles,3
 fap_compact,period_ns,6.25
-fap_compact,power_mw,136.274
-fap_compact,setup_slack_ns,0.479663
-fap_compact,synth_cells,118399
-fap_compact,timed_endpoints,112286
-fap_compact,wire_length_um,7.25322e+06
-fap_eco,bench_latency_cycles,887
+fap_compact,power_mw,122.368
+fap_compact,setup_slack_ns,0.167282
+fap_compact,synth_cells,123575
+fap_compact,timed_endpoints,113770
+fap_compact,wire_length_um,7.64063e+06
+fap_eco,bench_latency_cycles,786
 fap_eco,bench_line_cycles,8192
-fap_eco,cell_area_um2,2.87788e+06
-fap_eco,cells_added_resized,370
+fap_eco,cell_area_um2,2.96052e+06
+fap_eco,cells_added_resized,201
 fap_eco,core_area_um2,6.22283e+06
 fap_eco,die_area_um2,6.3327e+06
 fap_eco,excepted_endpoints,1672
 fap_eco,exceptions,8
-fap_eco,hold_slack_ns,0.03299
+fap_eco,hold_slack_ns,0.029815
 fap_eco,max_delays_ns,6.25
 fap_eco,multicycles,3
 fap_eco,period_ns,6.25
-fap_eco,power_mw,135.176
-fap_eco,setup_slack_ns,0.166234
-fap_eco,synth_cells,118399
-fap_eco,timed_endpoints,112286
-fap_eco,wire_length_um,7.33754e+06
+fap_eco,power_mw,123.368
+fap_eco,setup_slack_ns,0.252181
+fap_eco,synth_cells,123575
+fap_eco,timed_endpoints,113770
+fap_eco,wire_length_um,7.84451e+06
 fap_low_power,bench_latency_cycles,887
 fap_low_power,bench_line_cycles,8192
 fap_low_power,cell_area_um2,2.72001e+06

@@ -68,3 +68,15 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 046-revision-c-mutants,nopeak mutants 17 of 17 killed (unit benches),,,,,,
 047-release-1.3,release 5581ef6 six levels SIGNOFF PASS (4 h 11 min; six DEFs at their checksums),,,,,0,
 048-ci-clean-clone,ci 74ccd46 alone (48 of 48 in 25.9 min),,,,,,
+049-rtl-mends,bench 15 of 15; one lane and pause latency pass (fail before),,,,,,
+050-reset-paths,reset paths check six levels (setup at slow -0.557 to -2.125),,,,,,
+050-reset-paths,trial A reset trees attempt 2 (reset paths +0.701 and +1.244),0.223,0.000,0.050,,0,2948656
+051-layouts-signoff,route A,0.206,0.000,0.072,,0,2959014
+051-layouts-signoff,route B (ECO),0.204,0.000,0.086,,0,2960518
+051-layouts-signoff,route compact,0.083,0.000,0.038,,0,2952332
+051-layouts-signoff,route low-power,0.402,0.000,0.082,,0,2821149
+051-layouts-signoff,route spare,0.256,0.000,0.079,,0,2831894
+051-layouts-signoff,route revc (metal ECO),0.256,0.000,0.079,,0,2831894
+051-layouts-signoff,signoff A SIGNOFF PASS,0.252,0.000,0.049,0,0,2959014
+051-layouts-signoff,signoff B SIGNOFF PASS,0.252,0.000,0.030,0,0,2960518
+051-layouts-signoff,signoff compact SIGNOFF PASS,0.167,0.000,0.035,0,0,2952332
