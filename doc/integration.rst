@@ -7,8 +7,8 @@ ports and their behaviour are in the interface specification, and its function, 
 specification.
 
 The figures are those of run 051, whose six layouts were built from the RTL with the elastic FFT-256 (run 049).
-Revisions A and B passed their whole sign-offs in run 051, and those of the other four levels have not finished.
-For those levels the slacks, transitions and cell areas are the flow's own reports, which time the flow's
+Revisions A and B and the compact derivative passed their whole sign-offs in run 051, and those of the other
+three levels have not finished. For those levels the slacks, transitions and cell areas are the flow's own reports, which time the flow's
 extraction, and a figure that only sign-off measures is given as release 1.3's, whose layouts were built from the
 earlier RTL.
 
@@ -373,8 +373,8 @@ macro of its own.
      - none
    * - cell area
      - 2,952,332 µm²
-   * - power, test=workload (release 1.3)
-     - 136.2 mW
+   * - power, test=workload (sign-off)
+     - 122.4 mW
 
 Pins
 ~~~~
@@ -442,7 +442,7 @@ revision A reads 1.789 ns mean at slow on the same kind of extraction (Clocks an
      - 0.345 to 0.494 ns
      - 0.126 to 0.225 ns
 
-The register skew of release 1.3 was 0.344 ns at slow and 0.205 ns at fast without derates.
+Sign-off measures a register skew of 0.415 ns at slow (release 1.3: 0.344 ns).
 
 The derivative's views, read as those of revisions A and B (Timing views at the results port), give the figures
 below. Its clock-to-output at res_data is 0.34 ns shorter than revision A's at slow:
@@ -466,8 +466,8 @@ The port budgets of Timing budgets hold unchanged. The block's share of the IR l
 feed points follow the same assumed SoC pattern of TopMetal2 straps every 151.2 µm: 481 points on VDD at
 y = 75.6 to 1,890.0 µm and 494 on VSS at y = 151.2 to 1,965.6 µm (signoff/fap_compact_power.toml).
 
-On release 1.3's layouts, sign-off measured 0.090% of static drop on VDD (1.08 mV) and 0.069% on VSS on the
-derivative (run 027), where revision A measured 0.068% and 0.058% with the same pattern on its larger die. As
+Sign-off measures 0.097% of static drop on VDD and 0.117% on VSS on the derivative (run 051), where
+revision A measures 0.073% and 0.060% with the same pattern on its larger die. As
 there, the figures hold for that pattern only.
 
 Against revisions A and B the derivative differs in these points, and in no other that the SoC sees:
