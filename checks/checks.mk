@@ -166,27 +166,31 @@ derivative_checks = $(MAKE) check-hold-area check-density check-clock check-scan
     CLOCK_DB=$(2)/$(or $(4),7_final).odb CLOCK_SPEF=$(2)/$(or $(4),7_final)_@CORNER@.spef \
     SCAN_NETLIST=$(2)/$(or $(4),7_final).v
 
-checks-compact: check-flow-compact check-reset-paths-compact
+checks-compact: check-flow-compact
 	$(call derivative_checks,compact,$(COMPACT_BUILD),$(COMPACT_SETTINGS))
+	$(MAKE) check-reset-paths-compact
 
 check-flow-compact:
 	python3 checks/flow_result.py --reports $(COMPACT_BUILD)/reports --name fap_compact
 
-checks-low-power: check-flow-low-power check-reset-paths-low-power
+checks-low-power: check-flow-low-power
 	$(call derivative_checks,low-power,$(LOW_POWER_BUILD),$(LOW_POWER_SETTINGS))
+	$(MAKE) check-reset-paths-low-power
 
 check-flow-low-power:
 	python3 checks/flow_result.py --reports $(LOW_POWER_BUILD)/reports --name fap_low_power
 
-checks-spare: check-flow-spare check-spare-reach check-reset-paths-spare
+checks-spare: check-flow-spare check-spare-reach
 	$(call derivative_checks,spare,$(SPARE_BUILD),$(SPARE_SETTINGS))
+	$(MAKE) check-reset-paths-spare
 
 check-flow-spare:
 	python3 checks/flow_result.py --reports $(SPARE_BUILD)/reports --name fap_spare
 
 # Revision C: the ECO's reports with no cell added, removed, resized or moved, and the same checks
-checks-revc: check-flow-revc check-reset-paths-revc
+checks-revc: check-flow-revc
 	$(call derivative_checks,revc,$(REVC_BUILD),$(SPARE_SETTINGS),8_eco)
+	$(MAKE) check-reset-paths-revc
 
 check-flow-revc:
 	python3 checks/flow_result.py --reports $(REVC_BUILD)/reports --stage 8_eco --name fap_metal_eco \
