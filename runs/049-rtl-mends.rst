@@ -44,7 +44,7 @@ paused 20,000 cycles after beat 3,007)::
              line 1: the worst latency 722 cycles at column 48
              pause latency: PASS
 
-Windows 59 to 62 waited, not only the two that the fault report named, since a lane's next window gives 256
+Windows 59 to 62 waited, not only the last two, since a lane's next window gives 256
 samples where the FFT needed 275.
 
 The FFT unit bench (tb/unit/run_fft_units.sh) runs the elastic FFT-256 on twelve frames with one pause of 512

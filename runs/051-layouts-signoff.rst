@@ -192,7 +192,18 @@ assertions (12 runs), the scan flush (16 chains), the four-state reset check, th
 the ECO forecast, the region density and the grid comparison, which pass, and the clock report, which fails at
 slow: the clocks of three column memories lead the registers by 0.253 to 0.280 ns, under the plan's 0.3 to 0.5 ns
 window, while the other 15 macros lie at 0.320 to 0.453 ns (listed pending). On fap_spare the spare reach passes
-(largest 308 µm against 350). The clock reports and scan flushes of the derivatives were not run on these layouts.
+(largest 308 µm against 350).
+
+On the four derivative layouts the hold cells, region density, clock report and scan flush were run too (make
+checks-compact and the -low-power, -spare and -revc targets), after a fault of their order was mended: the reset
+paths had stood ahead of them as a prerequisite, so their miss had stopped the rest. Every scan flush passes (16
+chains), as do the hold cells (0.87%, 1.09%, 1.06% and 1.06%). The low-power derivative, fap_spare and revision C
+pass the density and clock reports, with macro leads of 0.355 to 0.447 ns and 0.336 to 0.464 ns. The compact
+derivative misses both, and both are listed pending::
+
+    back end     2079.0   2863.7     11.3   1969.4       634743       474897    0.748
+    FAIL back end is at 0.748, over 0.74
+    FAIL macro clock u_backend.u_phase_lines.g_line[2].u_sram.u_macro/A_CLK is early by 0.553 ns, outside 0.3 to 0.5 ns
 
 The power of revisions A and B on the workload is 123.4 mW, against release 1.3's 135.2 mW. Their register skew
 at sign-off is 0.593 and 0.604 ns, against 0.267 and 0.265 ns in release 1.3, with the mean clock latency at slow
