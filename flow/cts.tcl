@@ -37,6 +37,41 @@ foreach inst [$block getInsts] {
 # CTS_ARGS comes from the tools' make include and must be set, even if empty: without its bound on skew the
 # router's tree builder spent 950 ps of skew on data paths.
 source flow/macro_clock.tcl
+
+# RESET TREES
+# Placement's repair buffered each synchronizer's output for fanout alone, in chains of up to 15 buffers that reached
+# the clear pins 0.6 to 3.7 ns after their clock. Those buffers are taken out, and the tree builder makes a tree of
+# strong buffers on each reset net ahead of the clock tree, so that the clock tree does not count them as its own.
+# Their edges are held near the clock tree's, because a tree of weak buffers slowed about three times as much as the
+# clock tree from the fast corner to the slow one.
+set reset_flops {u_core_reset_sync.rst_out_n$_DFF_P_ u_axi_reset_sync.rst_out_n$_DFF_P_}
+# The buffers and nets of the tree that a flop's output drives
+proc reset_tree {flop} {
+    set pending [list [[[[ord::get_db_block] findInst $flop] findITerm Q] getNet]]
+    set buffers {}
+    set nets {}
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        lappend nets [$net getName]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            lappend buffers [$inst getName]
+            lappend pending [[$inst findITerm X] getNet]
+        }
+    }
+    list $buffers $nets
+}
+set reset_nets {}
+foreach flop $reset_flops {
+    set buffers [lindex [reset_tree $flop] 0]
+    if {[llength $buffers]} { remove_buffers [get_cells $buffers] }
+    lappend reset_nets [get_nets -of_objects [get_pins $flop/Q]]
+}
+clock_tree_synthesis -clk_nets $reset_nets -sink_clustering_size $cts_cluster_size -root_buf $clock_root_buffer \
+    -buf_list {sg13g2_buf_8 sg13g2_buf_16} -max_slew 0.2 {*}$::env(CTS_ARGS)
+
 set tree_options [list -sink_clustering_size $cts_cluster_size -root_buf $clock_root_buffer -buf_list $clock_tree_buffers]
 if {[llength $clock_leaf_buffers]} { lappend tree_options -sink_clustering_buffer $clock_leaf_buffers }
 
@@ -102,6 +137,92 @@ estimate_parasitics -placement
 # Repair may not resize or move these buffers, since that would undo the lead.
 set_dont_touch [get_cells macro_clock_*]
 correct_macro_clocks
+
+# EARLY RESET CLOCKS
+# A reset tree takes about as long as the clock tree, so a synchronizer clocked at a leaf clears its registers a whole
+# tree after their clock. Each synchronizer's output flop gets a buffer of its own, fed from the net of its clock's
+# tree that launches the reset as early as its hold and removal checks at the fast corner allow, with
+# reset_hold_margin to spare. The reset trees and these buffers are then kept from repair, whose timing leaves the
+# clear arcs out: on the routed wires it had cut a branch into seven weak buffers, 0.8 ns more.
+set reset_hold_margin 0.15
+proc fast_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene fast -digits 4 $pin }
+    if {![regexp {\(a?clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+proc reset_hold_slack {flop} {
+    set slacks [lmap end [find_timing_paths -from [get_cells $flop] -path_delay min -scenes fast -group_path_count 1] {
+        sta::time_sta_ui [$end slack]
+    }]
+    tcl::mathfunc::min {*}$slacks
+}
+# The nets of the buffer tree that drives a clock pin, from the net at its root, with their fast arrival
+proc clock_tree_of {iterm} {
+    set net [$iterm getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set pending [list $net]
+    set nets {}
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [llength [$net getITerms]] <= $::cts_cluster_size} {
+            lassign [$driver getAvgXY] found x y
+            lappend nets [list $net [fast_arrival [get_pins [$driver getName]]] $x $y]
+        }
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[$load isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $nets
+}
+set index 0
+foreach flop $reset_flops {
+    set clock_pin [[$block findInst $flop] findITerm CLK]
+    set candidates [clock_tree_of $clock_pin]
+    set target [expr {[fast_arrival [get_pins [$clock_pin getName]]] - [reset_hold_slack $flop] + $reset_hold_margin}]
+    lassign [$clock_pin getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$clock_pin getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name reset_clock_$index -net_name reset_clock_$index]
+    set input [[$block findInst [get_full_name $buffer]] findITerm A]
+    estimate_parasitics -placement
+    set delay [expr {[fast_arrival [get_pins [$clock_pin getName]]] - [fast_arrival [get_pins [$input getName]]]}]
+    set ranked [lsort -real -index 0 [lmap candidate $candidates {
+        lassign $candidate net arrival net_x net_y
+        set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+        list [expr {abs($arrival + $delay - $target) + 0.0002 * $distance}] $net
+    }]]
+    # The earliest of the nets tried that keeps the margin, else the one that comes nearest to it
+    set best {}
+    foreach choice [lrange $ranked 0 5] {
+        $input disconnect
+        $input connect [lindex $choice 1]
+        estimate_parasitics -placement
+        set slack [reset_hold_slack $flop]
+        set score [expr {$slack >= $reset_hold_margin ? $slack : 100.0 - $slack}]
+        if {$best eq "" || $score < [lindex $best 0]} { set best [list $score [lindex $choice 1] $slack] }
+    }
+    lassign $best score net slack
+    $input disconnect
+    $input connect $net
+    puts [format "reset clock: %s on %s, hold slack %.3f ns at the fast corner" $flop [$net getName] $slack]
+    lassign [reset_tree $flop] buffers nets
+    set_dont_touch $buffer
+    set_dont_touch [get_cells $buffers]
+    set_dont_touch [get_nets $nets]
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # Setup first, then hold at both corners with a small margin; the hold buffers' area is reported against the cells'.
