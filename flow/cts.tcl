@@ -219,6 +219,13 @@ foreach flop $reset_flops {
     set_dont_touch $buffer
     set_dont_touch [get_cells $buffers]
     set_dont_touch [get_nets $nets]
+
+    # Every net of a reset tree keeps the wider spacing that the tree builder gives its root. Routed at the usual
+    # spacing, a leaf net could be moved by 0.68 of the supply by switching neighbours, by repair's estimate.
+    set rules [lsort -unique [lmap name $nets { [$block findNet $name] getNonDefaultRule }]]
+    set rule [lindex [lsearch -all -inline -not -exact $rules NULL] 0]
+    if {$rule eq ""} { error "the reset tree of $flop has no non-default rule" }
+    foreach name $nets { [$block findNet $name] setNonDefaultRule $rule }
     incr index
 }
 detailed_placement
