@@ -48,16 +48,43 @@ set reset_outputs [lsort -unique $reset_outputs]
 note "preset and clear pins [llength $reset_inputs], their outputs [llength $reset_outputs]"
 if {![llength $reset_inputs]} { lappend faults "no cell has a preset or clear arc" }
 
+# REGISTERS EACH RESET CLEARS
+# A register of the launching clock that the other reset clears keeps its contents through this reset, so a path
+# into it is judged as a class of its own.
+set cleared [dict create]
+foreach {instance clock} $synchronizers {
+    dict set cleared $instance {}
+    if {![llength $reset_inputs] || ![llength [get_clocks -quiet $clock]]} continue
+    foreach end [find_timing_paths -from [get_cells $instance.*] -to $reset_inputs -path_delay max \
+            -group_path_count 1000000 -endpoint_path_count 1] {
+        dict set cleared $instance [get_full_name [get_cells -of_objects [$end pin]]] 1
+    }
+    note "$instance clears [dict size [dict get $cleared $instance]] cells"
+}
+proc synchronizer_of {start} {
+    foreach {instance clock} $::synchronizers {
+        if {[string match $instance.* $start]} { return $instance }
+    }
+    return ""
+}
+
 # PATHS THROUGH THE ARCS
 # One search per launching clock, since a search keeps only the worst path to an endpoint and the other clock's
 # reset may reach the same register. A class keeps the worst of the two.
-proc endpoint_class {end launch} {
+proc endpoint_class {end launch start} {
     set pin [$end pin]
     if {[get_property $pin is_port]} { return port }
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell ref_name] in $::macro_masters} { return macro }
     set capture [$end target_clk]
     if {$capture ne "NULL" && [get_name $capture] in {clk aclk} && [get_name $capture] ne $launch} { return other }
+    set own [synchronizer_of $start]
+    set name [get_full_name $cell]
+    if {$own ne "" && ![dict exists $::cleared $own $name]} {
+        foreach {instance clock} $::synchronizers {
+            if {$instance ne $own && [dict exists $::cleared $instance $name]} { return kept }
+        }
+    }
     return same
 }
 
@@ -65,6 +92,7 @@ proc endpoint_class {end launch} {
 set classes {
     macro {"macro pins" "to a macro pin"}
     other {"other clock" "to a register of the other clock"}
+    kept {"other reset" "to a register of the same clock under the other reset"}
     all {"all" "through a preset or clear arc"}
 }
 set paths [dict create]
@@ -85,8 +113,8 @@ foreach launch {clk aclk} {
             set start [get_full_name $start]
             set endpoint [get_full_name [$end pin]]
             dict incr starts $start
-            set class [endpoint_class $end $launch]
-            foreach key [expr {$class in {macro other} ? [list $class all] : "all"}] {
+            set class [endpoint_class $end $launch $start]
+            foreach key [expr {$class in {macro other kept} ? [list $class all] : "all"}] {
                 if {[dict exists $paths $key,$check $endpoint]} {
                     if {[lindex [dict get $paths $key,$check $endpoint] 0] <= $slack} continue
                 }
@@ -151,9 +179,9 @@ foreach {class words} $classes {
     }
 }
 
-# ENDPOINTS TO MACROS AND THE OTHER CLOCK
+# ENDPOINTS TO MACROS, THE OTHER CLOCK AND THE OTHER RESET
 set end_file [open [file rootname $report_path]_ends.txt w]
-foreach class {macro other} {
+foreach class {macro other kept} {
     foreach check {setup hold} {
         foreach entry [dict get $paths $class,$check] {
             lassign $entry slack start launch endpoint
