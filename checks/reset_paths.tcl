@@ -179,12 +179,13 @@ foreach {class words} $classes {
     }
 }
 
-# ENDPOINTS TO MACROS, THE OTHER CLOCK AND THE OTHER RESET
+# ENDPOINTS OF THE JUDGED CLASSES, EVERY MISS AND THE PORTS
 set end_file [open [file rootname $report_path]_ends.txt w]
-foreach class {macro other kept} {
+foreach class {macro other kept all} {
     foreach check {setup hold} {
         foreach entry [dict get $paths $class,$check] {
             lassign $entry slack start launch endpoint
+            if {$class eq "all" && $slack >= 0 && [string first / $endpoint] >= 0} continue
             puts $end_file [format "%-5s %-5s %+8.3f  %s  from %s" $class $check $slack $endpoint $start]
         }
     }
