@@ -347,33 +347,20 @@ check-reset-paths-bad:
 
 # BENCH RUNS OUTSIDE SIGN-OFF
 # The top-level testbench on what sign-off's twelve runs leave out: one lane at its rated input, and the latency of
-# windows that a pause follows. Each of these targets builds the bench as checks/bench_assert.sh does and runs one
-# case. It passes only when the simulator exits with 0 and the bench's last line is its pass line. The unit benches
+# windows that a pause follows. Each of these targets builds and judges one case through checks/bench_assert.sh,
+# which passes it only when the simulator exits with 0 and the bench's last line is its pass line. The unit benches
 # of the datapath, which sign-off does not run, follow. BENCH_RTL points every build at another copy of the RTL.
 .PHONY: check-one-lane check-one-lane-bad check-pause-latency check-units-datapath
 BENCH_RTL ?= rtl
 check-one-lane check-one-lane-bad check-pause-latency check-units-datapath: THREADS = 4
-
-# $(call bench_run,NAME,OUT,DEFINES,PLUSARGS): one build and run, logged in OUT
-bench_run = out=$(2); rm -rf $$out && mkdir -p $$out; \
-    fail() { echo "$(1): FAIL ($$*)"; exit 1; }; \
-    source checks/rtl_sources.sh; rtl_sources $$out; sources=("$${sources[@]/\#rtl\//$(BENCH_RTL)/}"); \
-    verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j $(THREADS) \
-        -DFUNCTIONAL $(3) --top fap_tb -Mdir $$out/obj tb/fap_tb.sv "$${sources[@]}" tb/sg13g2_slgcp_1.sv \
-        "$${macro_models[@]}" > $$out/build.log 2>&1 || fail "the build failed, see $$out/build.log"; \
-    status=0; timeout 300 $$out/obj/Vfap_tb $(4) +period_ns=6.25 > $$out/run.log 2>&1 || status=$$?; \
-    last=$$(grep -v '^- ' $$out/run.log | tail -n 1 || true); \
-    grep -m 10 '^ERROR\|Assertion failed\|%Error' $$out/run.log || true; \
-    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'Assertion failed\|%Error' $$out/run.log; then \
-        fail "exit $$status, last line: $$last, see $$out/run.log"; \
-    fi; \
-    echo "$(1): PASS"
+BENCH_RUN = THREADS=$(THREADS) BENCH_RTL=$(BENCH_RTL) checks/bench_assert.sh
 
 # One line of random pixels at one beat every four cycles, built at LANES = 1
 ONE_LANE := $(CHECKS)/one_lane
 ONE_LANE_CASES ?= tests/cases
 check-one-lane:
-	@$(call bench_run,one lane,$(ONE_LANE),-DFAP_TB_LANES=1,+test=one_lane_rate +cases=$(ONE_LANE_CASES))
+	@$(BENCH_RUN) --name "one lane" --define FAP_TB_LANES=1 --run "+test=one_lane_rate +cases=$(ONE_LANE_CASES)" \
+	    $(ONE_LANE)
 
 # The same run against a copy of the case with one expected word changed, which the check must fail
 ONE_LANE_BAD := $(CHECKS)/one_lane_bad
@@ -388,12 +375,12 @@ check-one-lane-bad:
 # windows must leave within 900 cycles, without the samples that follow the pause.
 PAUSE_LATENCY := $(CHECKS)/pause_latency
 check-pause-latency:
-	@$(call bench_run,pause latency,$(PAUSE_LATENCY),,+test=pause_latency)
+	@$(BENCH_RUN) --name "pause latency" --run +test=pause_latency $(PAUSE_LATENCY)
 
 # DATAPATH UNIT BENCHES
 # The lane, the back end, the distributor at one to three lanes, and the output FIFO with the results port, each
-# built as tb/unit/run_fft_units.sh builds its benches. A run passes only when the simulator exits with 0 and the
-# bench prints its pass line.
+# built and judged by tb/unit/unit_bench.sh as the FFT unit benches are. A run passes only when the simulator exits
+# with 0 and the bench prints its pass line.
 DATAPATH_UNITS := $(CHECKS)/units_datapath
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 DATAPATH_TOP_lane := fap_lane_tb
@@ -419,28 +406,17 @@ DATAPATH_TOP_out := fap_out_tb
 DATAPATH_PASS_out := PASS
 DATAPATH_SOURCES_out = tb/unit/fap_out_tb.sv $(addprefix $(BENCH_RTL)/,fap_out_fifo.sv fap_res_port.sv)
 
-# $(call datapath_run,RUN,BENCH,OPTIONS,PLUSARGS): one build and run in $(DATAPATH_UNITS)/RUN; sets failed on a miss
-datapath_run = out=$(DATAPATH_UNITS)/$(1); mkdir -p $$out; status=0; \
-    verilator --binary --timing -Wno-fatal --assert -DFUNCTIONAL -j $(THREADS) -Mdir $$out/obj -o bench \
-        --top-module $(DATAPATH_TOP_$(2)) $(3) $(DATAPATH_SOURCES_$(2)) > $$out/build.log 2>&1 || status=$$?; \
-    if [ $$status -ne 0 ]; then \
-        echo "$(1): FAIL (the build failed, see $$out/build.log)"; failed=1; \
-    else \
-        timeout 600 $$out/obj/bench $(4) > $$out/run.log 2>&1 || status=$$?; \
-        if [ $$status -eq 0 ] && grep -qx '$(DATAPATH_PASS_$(2))' $$out/run.log; then \
-            grep -x '$(DATAPATH_PASS_$(2))' $$out/run.log | sed 's/^/$(1): /'; \
-        else \
-            grep -m 10 'ERROR\|FAIL\|%Error\|Assertion failed' $$out/run.log || true; \
-            echo "$(1): FAIL (exit $$status, see $$out/run.log)"; failed=1; \
-        fi; \
-    fi
+# $(call datapath_run,RUN,BENCH,OPTIONS,PLUSARGS): one build and run in $(DATAPATH_UNITS)/RUN
+datapath_run = unit_build $(1) $(DATAPATH_UNITS)/$(1) --top-module $(DATAPATH_TOP_$(2)) $(3) \
+    $(DATAPATH_SOURCES_$(2)) && \
+    unit_run $(1) '$(DATAPATH_PASS_$(2))' $(DATAPATH_UNITS)/$(1)/run.log $(DATAPATH_UNITS)/$(1)/obj/bench $(4)
 
 check-units-datapath:
 	@rm -rf $(DATAPATH_UNITS) && mkdir -p $(DATAPATH_UNITS)
 	@python3 tb/unit/lane_vectors.py --out $(DATAPATH_UNITS)/lane_vectors > $(DATAPATH_UNITS)/vectors.log 2>&1 && \
 	    python3 tb/unit/backend_vectors.py $(DATAPATH_UNITS)/backend_vectors >> $(DATAPATH_UNITS)/vectors.log 2>&1 || \
 	    { echo "datapath unit benches: FAIL (no vectors, see $(DATAPATH_UNITS)/vectors.log)"; exit 1; }
-	@failed=0; \
+	@THREADS=$(THREADS); source tb/unit/unit_bench.sh; \
 	$(call datapath_run,lane,lane,,+vectors=$(DATAPATH_UNITS)/lane_vectors); \
 	$(call datapath_run,backend,backend,,+vectors=$(DATAPATH_UNITS)/backend_vectors); \
 	$(call datapath_run,distributor_1,distributor,-GLANES=1); \

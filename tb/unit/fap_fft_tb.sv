@@ -17,6 +17,7 @@ module fap_fft_tb #(
     logic                 rst_n = 1'b0;
     logic                 in_en = 1'b0;
     logic                 in_first = 1'b0;
+    logic                 scan_en = 1'b0;
     logic signed [15:0]   in_re = '0;
     logic signed [15:0]   in_im = '0;
     logic                 out_en;
@@ -41,36 +42,12 @@ module fap_fft_tb #(
         if (ELASTIC) begin : g_elastic
             fap_fft_elastic #(
                 .N (N)
-            ) dut (
-                .clk       (clk),
-                .rst_n     (rst_n),
-                .scan_en   (1'b0),
-                .in_en     (in_en),
-                .in_re     (in_re),
-                .in_im     (in_im),
-                .out_en    (out_en),
-                .out_first (out_first),
-                .out_re    (out_re),
-                .out_im    (out_im),
-                .out_slot  (out_slot)
-            );
+            ) dut (.*);
         end else begin : g_lockstep
             fap_fft_sdf #(
                 .N       (N),
                 .INVERSE (INVERSE)
-            ) dut (
-                .clk       (clk),
-                .rst_n     (rst_n),
-                .in_en     (in_en),
-                .in_first  (in_first),
-                .in_re     (in_re),
-                .in_im     (in_im),
-                .out_en    (out_en),
-                .out_first (out_first),
-                .out_re    (out_re),
-                .out_im    (out_im),
-                .out_slot  (out_slot)
-            );
+            ) dut (.*);
 
             initial begin
                 if (dut.LATENCY != EXPECTED_LATENCY) begin
