@@ -43,28 +43,28 @@ set diff_valid [pin_net [instance_of {u_tracker.diff_valid$_DFF_PN0_}] Q]
 set diff_ok [pin_net [instance_of {u_tracker.diff_ok$_DFFE_PN0P_}] Q]
 
 # caught[0] holds its event until aclken: caught & !aclken | event
-set hold_gate [expect [driver_of [pin_net $caught0 D]] sg13g2_a21o_* "the driver of caught\[0\]/D"]
+set hold_gate [expect [gate_of [pin_net $caught0 D]] sg13g2_a21o_* "the driver of caught\[0\]/D"]
 expect_root [pin_net $hold_gate A2] [$caught0 getName] 0 "caught\[0\]'s hold term"
 set not_aclken [pin_net $hold_gate A1]
 expect_root $not_aclken aclken 1 "the hold term's enable"
 
 # irq_status[0]: status & !(write decode & data[0]) | caught[0]
-set status_gate [expect [driver_of [pin_net $status0 D]] sg13g2_a21o_* "the driver of irq_status\[0\]/D"]
+set status_gate [expect [gate_of [pin_net $status0 D]] sg13g2_a21o_* "the driver of irq_status\[0\]/D"]
 expect_root [pin_net $status_gate A2] [$status0 getName] 0 "irq_status\[0\]'s hold term"
-set clear_gate [expect [driver_of [pin_net $status_gate A1]] sg13g2_nand2_* "the clear of irq_status\[0\]"]
+set clear_gate [expect [gate_of [pin_net $status_gate A1]] sg13g2_nand2_* "the clear of irq_status\[0\]"]
 set status_decode {}
 foreach pin {A B} {
     set net [pin_net $clear_gate $pin]
     if {[root_name $net] eq [[instance_of {u_axi_slave.data[0]$_DFFE_PN0P_}] getName]} continue
     set status_decode $net
 }
-set decode_gate [expect [driver_of $status_decode] sg13g2_and3_* "the IRQ_STATUS write decode"]
+set decode_gate [expect [gate_of $status_decode] sg13g2_and3_* "the IRQ_STATUS write decode"]
 
 # The write decode is the access term, address bits 3 and 2 both high, and bits 5 and 4 both low.
 set address {}
 foreach pin {A B C} {
     set net [pin_net $decode_gate $pin]
-    set gate [driver_of $net]
+    set gate [gate_of $net]
     set master [[$gate getMaster] getName]
     if {[string match sg13g2_and2_* $master]} {
         set index_low $net
@@ -85,7 +85,7 @@ foreach bit {2 3 4 5} {
 
 # The read select is the same hit and state terms without the write flag. Where synthesis built no such gate, a
 # spare makes it below.
-set access_gate [expect [driver_of $access_write] sg13g2_and3_* "the write access term"]
+set access_gate [expect [gate_of $access_write] sg13g2_and3_* "the write access term"]
 set writing_flop [[instance_of {u_axi_slave.writing$_DFFE_PN0P_}] getName]
 set terms {}
 foreach pin {A B C} {
@@ -103,17 +103,17 @@ foreach iterm [$hit getITerms] {
 }
 
 # irq_enable[0]: D = decode ? data[0] : enable, as an inverted a22oi whose B2 is the decode
-set enable_gate [expect [driver_of [pin_net $enable0 D]] sg13g2_inv_* "the driver of irq_enable\[0\]/D"]
-set enable_mux [expect [driver_of [pin_net $enable_gate A]] sg13g2_a22oi_* "the IRQ_ENABLE bit 0 mux"]
+set enable_gate [expect [gate_of [pin_net $enable0 D]] sg13g2_inv_* "the driver of irq_enable\[0\]/D"]
+set enable_mux [expect [gate_of [pin_net $enable_gate A]] sg13g2_a22oi_* "the IRQ_ENABLE bit 0 mux"]
 expect_root [pin_net $enable_mux A2] [$enable0 getName] 0 "irq_enable\[0\]'s hold term"
 set enable_decode [pin_net $enable_mux B2]
-if {[pin_net [expect [driver_of $enable_decode] sg13g2_inv_* "the IRQ_ENABLE decode"] A] ne [pin_net $enable_mux A1]} {
+if {[pin_net [expect [gate_of $enable_decode] sg13g2_inv_* "the IRQ_ENABLE decode"] A] ne [pin_net $enable_mux A1]} {
     error "metal eco: the IRQ_ENABLE decode is not the inverse of the mux's A1"
 }
 
 # irq: nand2 of the two terms for bits 1 and 2 and the term for bit 0
-set irq_gate [expect [driver_of [pin_net $irq_flop D]] sg13g2_nand2_* "the driver of irq/D"]
-set irq_net [pin_net $irq_flop D]
+set irq_gate [expect [gate_of [pin_net $irq_flop D]] sg13g2_nand2_* "the driver of irq/D"]
+set irq_net [pin_net $irq_gate Y]
 
 # SPARES
 # The nearest unused spare of each kind to a cell of the function it joins. A spare flop named *_aclk_* is on

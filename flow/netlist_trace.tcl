@@ -19,6 +19,15 @@ proc driver_of {net} {
     return {}
 }
 
+# The driver of NET behind any buffers and delay cells, which hold and slew repair put in
+proc gate_of {net} {
+    set inst [driver_of $net]
+    while {$inst ne {} && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set inst [driver_of [[$inst findITerm A] getNet]]
+    }
+    return $inst
+}
+
 proc load_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
