@@ -80,7 +80,8 @@
       "+test=config_change",
       "+test=axi_collide +seed=5",
       "+test=gap_lines",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=dc_peak"
     ]
   },
   "spec": "doc/plan.rst",

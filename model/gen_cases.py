@@ -225,6 +225,20 @@ def gap_lines(rng):
     ]
 
 
+# added to the pixels of a bright zone, more than half the fringe amplitude, so bin 0 outweighs the carrier
+BRIGHT_LEVEL = 1000
+
+
+def dc_peak(rng):
+    # The band starts at bin 0, which leaves the FFT in the first output slot of every window. The windows inside
+    # each line's bright zone peak there and pull the centre down to its clamp at 32.
+    settings = model.LineSettings(band_lo=0, band_hi=120, threshold=64, track_shift=2, ref_bin=64, carrier_init=64)
+    pixels = moving_fringes(rng, 2, amplitude=700)
+    for line, (start, end) in zip(pixels, ((2048, 5120), (5120, model.LINE_PIXELS))):
+        line[start:end] = [p + BRIGHT_LEVEL for p in line[start:end]]
+    return [Line(p, settings) for p in pixels]
+
+
 # the registers' reset values
 RESET_SETTINGS = model.LineSettings()
 
@@ -264,6 +278,7 @@ SCENARIOS = [
     ("gap_lines", gap_lines),
     ("one_lane_rate", one_lane_rate),
     ("pause_latency", pause_latency),
+    ("dc_peak", dc_peak),
 ]
 
 
@@ -556,6 +571,10 @@ Scenarios
        beat comes 20,000 cycles later, then a line at the rated input that pauses for 20,000 cycles after beat
        3,007. The testbench holds every column of a window whose beats all came at the rated input to the
        latency limit.
+   * - dc_peak
+     - two back-to-back lines under a band that starts at bin 0. Pixels 2,048 to 5,119 of the first line and
+       5,120 to the end of the second are raised by 1,000, so the windows there have more power at bin 0 than at
+       the carrier and peak at bin 0, and the centre falls to its clamp at 32.
 
 With ``+memory_reset`` the testbench meets memory writes with core resets before the first line. For the
 reference, gain and coefficient memories and for k of 1 to 8, a write of a new value is taken at aclk edge H, and
