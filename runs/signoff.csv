@@ -1,20 +1,20 @@
 name,figure,value
-fap,bench_latency_cycles,887
+fap,bench_latency_cycles,786
 fap,bench_line_cycles,8192
-fap,cell_area_um2,2.87509e+06
+fap,cell_area_um2,2.94805e+06
 fap,core_area_um2,6.22283e+06
 fap,die_area_um2,6.3327e+06
 fap,excepted_endpoints,1672
 fap,exceptions,8
-fap,hold_slack_ns,0.030895
+fap,hold_slack_ns,0.038336
 fap,max_delays_ns,6.25
 fap,multicycles,3
 fap,period_ns,6.25
-fap,power_mw,135.174
-fap,setup_slack_ns,0.15745
-fap,synth_cells,118399
-fap,timed_endpoints,112286
-fap,wire_length_um,7.37557e+06
+fap,power_mw,123.912
+fap,setup_slack_ns,0.134578
+fap,synth_cells,123575
+fap,timed_endpoints,113770
+fap,wire_length_um,7.84909e+06
 fap_compact,bench_latency_cycles,786
 fap_compact,bench_line_cycles,8192
 fap_compact,cell_area_um2,2.95233e+06
