@@ -346,7 +346,7 @@ check-reset-paths-bad:
 	    checks/reset_paths.sh $(RESET_PATHS_BAD)/placed.def $(RESET_PATHS)/bad_no_path
 
 # BENCH RUNS OUTSIDE SIGN-OFF
-# The top-level testbench on what sign-off's twelve runs leave out: one lane at its rated input, and the latency of
+# The top-level testbench on what sign-off's runs leave out: one lane at its rated input, and the latency of
 # windows that a pause follows. Each of these targets builds and judges one case through checks/bench_assert.sh,
 # which passes it only when the simulator exits with 0 and the bench's last line is its pass line. The unit benches
 # of the datapath, which sign-off does not run, follow. BENCH_RTL points every build at another copy of the RTL.

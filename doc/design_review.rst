@@ -86,11 +86,13 @@ named by their plusargs (``test=...``).
        inside the macro's setup and hold window, and changes register outputs
        under running core flops.
      - serious
-     - Both resets are sampled by two flops for assertion too, so they reach
-       every flop right after a clock edge; memory controls fall together
-       and are timed to the next edge.
+     - Both resets are sampled by two flops for assertion too, and each
+       drives a tree of its own, so they reach every flop soon after a clock
+       edge; memory controls fall together and are timed to the next edge.
      - test=reset_core, test=reset_axi (memory contents compared after
-       resets); timing of the reset nets
+       resets); the reset paths through the clear arcs to macro pins, to
+       the other clock and to registers that the other reset keeps (make
+       checks-reset-paths)
    * - One dropped beat misaligns a lane, and its last window ends short.
      - serious
      - The first lost beat cuts the line in all lanes; the line is padded to

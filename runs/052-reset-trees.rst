@@ -1,0 +1,158 @@
+052 Reset trees in every layout, and the layouts' whole sign-offs
+=================================================================
+
+Run 050 found the reset paths through the registers' clear arcs late at slow on every level, by up to 2.1 ns to
+the macro enables, and met them on a trial build of revision A with reset trees of their own. That change is now
+the committed flow (commit 8026a36), with one addition (7bc1be0): every net of a reset tree keeps the double
+spacing that the tree builder gives its root, because repair's crosstalk estimate had flagged a 2.2 mm net of the
+core tree at 0.68 of the supply. Every level was built again from the clock tree on, as CI builds it: revision A
+at eight threads beside the compact derivative and then the low-power derivative at six, revision B's ECO after
+revision A, and fap_spare and revision C's metal ECO after that. runs/052-reset-trees.sha256 holds the six routed
+DEFs' checksums, which CI checks.
+
+Revision C's ECO stopped on the new fap_spare: hold repair had put a buffer on caught[0]/D, and the script expected
+bit 0's a21o there. It now finds the gates it copies behind buffers and delay cells (4572f84), and uses 29 spares
+and reroutes 66 nets with no cell changed.
+
+Flow figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at slow
+     - hold at fast
+     - cell area (µm²)
+     - hold cells
+     - changes
+   * - revision A
+     - +0.200 ns
+     - +0.041 ns
+     - 2,948,052
+     - 0.51%
+     -
+   * - revision B
+     - +0.200 ns
+     - +0.074 ns
+     - 2,950,525
+     - 0.58%
+     - 310 cells added, 44 resized, 24 moved
+   * - compact derivative
+     - +0.395 ns
+     - +0.018 ns
+     - 2,917,123
+     - 0.60%
+     -
+   * - low-power derivative
+     - +0.387 ns
+     - +0.082 ns
+     - 2,821,837
+     - 1.06%
+     -
+   * - fap_spare
+     - +0.242 ns
+     - +0.079 ns
+     - 2,844,221
+     - 0.96%
+     - 1,758 spares
+   * - revision C
+     - +0.242 ns
+     - +0.079 ns
+     - 2,844,221
+     - 0.96%
+     - no cell changed, 29 spares used, 66 nets rerouted
+
+Every level passes its closure targets (make check-flow and the -eco, -compact, -low-power, -spare and -revc
+targets). The hold cells fell from 0.85% to 0.51% of the cell area on revision A, since the reset chains had
+taken hold buffers of their own. The core reset's tree has 383 buffers (two sg13g2_buf_16, the rest sg13g2_buf_8)
+over 2,469 loads at six levels on revision A, and the AXI reset's 34 over 216 at four; the derivatives' trees have
+376 and 35. Repair's crosstalk estimate still gives the 2.2 mm net 0.66 of the supply with the wider spacing. No
+crosstalk analysis of the routed wires was run.
+
+Reset paths
+-----------
+
+``make checks-reset-paths`` now judges a fourth class, the registers of the launching clock that the other reset
+keeps (38dadf8): mem_ack and the two write_ack registers run on clk under the AXI reset, and their paths from the
+core reset had stood only in the class of all paths. The check finds each synchronizer's registers by the recovery
+paths to their clear pins, and its bad layout gained such a register behind the late core reset, on which it fails
+(-2.864 ns). Its endpoint file now lists every endpoint that misses and every port (b0c1de3).
+
+Worst setup slack at the slow corner, in ns, on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - macro pins
+     - other clock
+     - other reset
+     - all paths (ends below 0)
+   * - revision A
+     - +0.734
+     - +1.143
+     - +3.204
+     - -0.840 (1,683)
+   * - revision B
+     - +0.737
+     - +1.141
+     - +3.208
+     - -0.837 (1,667)
+   * - compact derivative
+     - +0.994
+     - +1.446
+     - +2.293
+     - -0.368 (334)
+   * - low-power derivative
+     - +1.058
+     - +1.142
+     - +2.378
+     - -0.181 (97)
+   * - fap_spare
+     - +0.847
+     - +1.071
+     - +2.320
+     - -0.622 (756)
+   * - revision C
+     - +0.847
+     - +1.069
+     - +2.319
+     - -0.622 (756)
+
+Hold at slow and setup and hold at fast pass in every class on every level; the least hold is +0.288 ns at fast
+to a macro pin (low-power derivative) and +0.239 ns in the class of all paths. Revision A at slow::
+
+    reset paths slow macro pins  setup  +0.734 ns   138 ends  hold   +1.102 ns   138 ends
+    reset paths slow other clock setup  +1.143 ns   348 ends  hold   +1.012 ns   348 ends
+    reset paths slow other reset setup  +3.204 ns     5 ends  hold   +1.128 ns     5 ends
+    reset paths slow all         setup  -0.840 ns 16545 ends  hold   +0.932 ns 16545 ends
+
+The class of all paths misses at slow, and signoff/pending lists it. On revision A its 1,683 endpoints below zero
+are 1,673 registers without a reset, 1,472 of them in the FFT stages' delay lines, four registers that the core reset
+clears itself, four clock gates whose registers have no reset, and the output res_data[3] (-0.123 ns), whose
+res_valid meets its edge (+0.295 ns). On the compact and low-power derivatives every one is a register without a
+reset, and on fap_spare and revision C all but the tracker's c[13] and c[14], which the core reset clears. None
+holds contents that a reset keeps. The worst macro path shows why the class cannot be met: the synchronizer is
+clocked at 1.33 ns, its output leaves at 1.66 ns, and the register it clears takes the reset about 0.8 ns after its
+own clock edge at 2.0 ns. A reset that reached the clear pins before that edge at slow would reach them ahead of it
+at fast too, where the removal checks forbid it, so a path from a cleared register through a long cone into an
+unreset register has less than a cycle.
+
+Project checks
+--------------
+
+- Revisions A and B: the bench with assertions (12 runs), the scan flush (16 chains), the four-state reset check,
+  the hold cells, the ECO forecast, the region density and the grid comparison pass. The clock report fails at slow
+  on three macros, listed pending: the column memories g_column[1] and g_column[2] lead by 0.262 and 0.263 ns, and
+  lane 0's window memory by 0.509 ns (0.508 on revision B), against the window of 0.3 to 0.5 ns. The other 15 lie
+  at 0.312 to 0.490 ns.
+- The compact derivative passes the region density (back end 0.728 against 0.74, run 051: 0.748) and the clock
+  report (leads 0.335 to 0.458 ns, run 051: one at 0.553), so both of its rows leave signoff/pending.
+- The low-power derivative, fap_spare and revision C pass the hold cells, density and clock report (leads 0.327 to
+  0.456 ns, and 0.327 to 0.489 ns on the other two). fap_spare's spare reach passes (largest 308 µm against 350).
+- Every scan flush passes (16 chains), the equivalence proofs of revisions B and C and of the three derivatives end
+  EQUIVALENT (make equiv), and the project checks on their bad inputs pass with all 21 (make checks-bad).
+
+The clock report's register skew now counts the synchronizers, which are the earliest sinks: 0.609 ns at slow on
+revision A (earliest 1.264 ns, mean 1.626 ns), against 0.549 ns in run 051.
