@@ -156,3 +156,35 @@ Project checks
 
 The clock report's register skew now counts the synchronizers, which are the earliest sinks: 0.609 ns at slow on
 revision A (earliest 1.264 ns, mean 1.626 ns), against 0.549 ns in run 051.
+
+Mutant survivors
+----------------
+
+Revision A's sign-off ran before the bench gained test=dc_peak (commit a44b09d), and its mutants check passed its
+bars (27 of 30, control 16 of 20) with the seven survivors of run 049. The later levels' sign-offs run the bench
+with it.
+
+- Survivor 33, the elastic FFT's first-slot compare with bit 1 inverted in lane 1, moves the first output slot to
+  slot 2, so bin 0 leaves the window's peak search. Every run had a band from bin 8 or more. test=dc_peak runs two
+  lines under BAND 0 to 120 with bright zones whose windows peak at bin 0. It passes on the RTL, with and without
+  revision C's macro, and fails with the mutant (line 0 column 1520: got 0000fff6, expected 0000fff9). The kill is
+  narrower than it looks: with the Hann window bin 1 carries half of the DC, so the mutant picks bin 1, and the
+  words differ only in the recovery after each zone.
+- Survivor 101 names the step of the shared inverse-FFT step net, and its mutated register is the stage-4
+  twiddle's cosine, loaded in every cycle. The lockstep table index moves only at a step, so the mutant differs
+  only at a step that follows a cycle without one. A frame enters at one bin every two cycles and is followed by
+  two flush frames stepped in every cycle, and each sample j reaches the stage-4 twiddle 69 + j steps after its
+  frame's first, so all 64 real samples pass it during unbroken flush steps. Samples after a gap are flush zeros,
+  or after a core reset data of frames that leave before the first real output and never reach the CORDIC. All 13
+  runs pass with the mutant on stage 4 and on every lockstep twiddle of both lanes, and a shadow assertion found the
+  changed cosine only against zero inputs or those frames.
+- Survivor 107 is bit 39 of lane 0's fft_tag, which is bit 5 of entry 1's sequence number. At two lanes lane 0's
+  k-th push has sequence 2k mod 256 and goes to entry k mod 4, and at most one push falls between an entry's push
+  and its pop, so the held bit is bit 5 of s - 2 or s + 2, which equals bit 5 of s for every s that entry 1 holds. A
+  core reset clears the numbers, pointers and entries together, and a cut line still sends all 63 windows. All 13
+  runs pass with the mutant in one and in both lanes, and a shadow assertion at every pop of entry 1 found the bit
+  equal. At three lanes the argument fails, and no level uses three.
+
+These runs and assertions were made on scratch copies of the bench and RTL and are not in the project's checks. The
+probe also found that the 64x64 wrapper's read-spacing assertion has no reset guard: built with random initial
+values, every run stopped on it at 3 µs.
