@@ -80,8 +80,7 @@
       "+test=config_change",
       "+test=axi_collide +seed=5",
       "+test=gap_lines",
-      "+test=extremes",
-      "+test=dc_peak"
+      "+test=extremes"
     ]
   },
   "spec": "doc/plan.rst",

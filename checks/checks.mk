@@ -27,7 +27,7 @@ checks: check-assertions check-flow check-scan check-reset check-clock check-hol
 checks-bad: check-assertions-bad check-flow-bad check-scan-bad check-reset-bad check-clock-bad check-clock-compare-bad \
             check-hold-area-bad check-eco-forecast-bad check-density-bad check-grid-bad check-flow-eco-bad check-views-bad \
             check-calibration-bad check-spare-reach-bad check-nopeak-mutants-bad check-one-lane-bad \
-            check-reset-paths-bad
+            check-reset-paths-bad check-dc-peak-bad
 
 check-clock check-eco-forecast check-clock-bad check-macro-window-bad: THREADS = 4
 
@@ -350,9 +350,9 @@ check-reset-paths-bad:
 # windows that a pause follows. Each of these targets builds and judges one case through checks/bench_assert.sh,
 # which passes it only when the simulator exits with 0 and the bench's last line is its pass line. The unit benches
 # of the datapath, which sign-off does not run, follow. BENCH_RTL points every build at another copy of the RTL.
-.PHONY: check-one-lane check-one-lane-bad check-pause-latency check-units-datapath
+.PHONY: check-one-lane check-one-lane-bad check-pause-latency check-dc-peak check-dc-peak-bad check-units-datapath
 BENCH_RTL ?= rtl
-check-one-lane check-one-lane-bad check-pause-latency check-units-datapath: THREADS = 4
+check-one-lane check-one-lane-bad check-pause-latency check-dc-peak check-dc-peak-bad check-units-datapath: THREADS = 4
 BENCH_RUN = THREADS=$(THREADS) BENCH_RTL=$(BENCH_RTL) checks/bench_assert.sh
 
 # One line of random pixels at one beat every four cycles, built at LANES = 1
@@ -376,6 +376,17 @@ check-one-lane-bad:
 PAUSE_LATENCY := $(CHECKS)/pause_latency
 check-pause-latency:
 	@$(BENCH_RUN) --name "pause latency" --run +test=pause_latency $(PAUSE_LATENCY)
+
+# Two lines under a band from bin 0, whose bright zones peak there. Sign-off holds the bench to twelve runs, so this
+# run stands outside them.
+DC_PEAK := $(CHECKS)/dc_peak
+check-dc-peak:
+	@$(BENCH_RUN) --name "dc peak" --run +test=dc_peak $(DC_PEAK)
+
+# The same run on a copy of the RTL whose FFT takes slot 2 for a frame's first
+check-dc-peak-bad:
+	checks/expect_failure.sh tests/cases/dc_peak_bad/expected.txt -- \
+	    env $(BENCH_RUN) --name "dc peak" --run +test=dc_peak $(DC_PEAK)_bad tests/cases/dc_peak_bad/edit.sed
 
 # DATAPATH UNIT BENCHES
 # The lane, the back end, the distributor at one to three lanes, and the output FIFO with the results port, each
