@@ -160,9 +160,17 @@ revision A (earliest 1.264 ns, mean 1.626 ns), against 0.549 ns in run 051.
 Mutant survivors
 ----------------
 
-Revision A's sign-off ran before the bench gained test=dc_peak (commit a44b09d), and its mutants check passed its
-bars (27 of 30, control 16 of 20) with the seven survivors of run 049. The later levels' sign-offs run the bench
-with it.
+Revision A's mutants check passed its bars (27 of 30, control 16 of 20) with the seven survivors of run 049.
+test=dc_peak first joined sign-off's bench as a thirteenth run (commit a44b09d). Revision B's whole sign-off with it
+killed survivor 33, and failed on the design check, which holds the bench to twelve runs::
+
+    FAIL  design       13 of 14 items passed, 2 s
+            fail bench/runs: 13 runs (at most 12)
+    SIGNOFF FAIL fap_eco (not signed off): 29 passed; failed: design; not applicable: rebuilt, levels, faults, record
+
+Every other check of that run passed. The run now stands outside sign-off as a project check (make check-dc-peak,
+in CI, commit 6a2381a), so sign-off's draw still lists survivor 33, which that check kills. Revision B's sign-off
+was started again, and revision C's, which had begun with thirteen runs, was stopped.
 
 - Survivor 33, the elastic FFT's first-slot compare with bit 1 inverted in lane 1, moves the first output slot to
   slot 2, so bin 0 leaves the window's peak search. Every run had a band from bin 8 or more. test=dc_peak runs two
@@ -176,7 +184,7 @@ with it.
   two flush frames stepped in every cycle, and each sample j reaches the stage-4 twiddle 69 + j steps after its
   frame's first, so all 64 real samples pass it during unbroken flush steps. Samples after a gap are flush zeros,
   or after a core reset data of frames that leave before the first real output and never reach the CORDIC. All 13
-  runs pass with the mutant on stage 4 and on every lockstep twiddle of both lanes, and a shadow assertion found the
+  runs (sign-off's twelve and test=dc_peak) pass with the mutant on stage 4 and on every lockstep twiddle of both lanes, and a shadow assertion found the
   changed cosine only against zero inputs or those frames.
 - Survivor 107 is bit 39 of lane 0's fft_tag, which is bit 5 of entry 1's sequence number. At two lanes lane 0's
   k-th push has sequence 2k mod 256 and goes to entry k mod 4, and at most one push falls between an entry's push
