@@ -129,8 +129,8 @@ to a macro pin (low-power derivative) and +0.239 ns in the class of all paths. R
     reset paths slow all         setup  -0.840 ns 16545 ends  hold   +0.932 ns 16545 ends
 
 The class of all paths misses at slow, and signoff/pending lists it. On revision A its 1,683 endpoints below zero
-are 1,673 registers without a reset, 1,472 of them in the FFT stages' delay lines, four registers that the core reset
-clears itself, four clock gates whose registers have no reset, and the output res_data[3] (-0.123 ns), whose
+are 1,673 registers without a reset, 1,472 of them in the FFT stages' delay lines, four registers that the core
+reset clears itself, four clock gates whose registers have no reset, and the output res_data[3] (-0.123 ns), whose
 res_valid meets its edge (+0.295 ns). On the compact and low-power derivatives every one is a register without a
 reset, and on fap_spare and revision C all but the tracker's c[13] and c[14], which the core reset clears. None
 holds contents that a reset keeps. The worst macro path shows why the class cannot be met: the synchronizer is
@@ -178,18 +178,18 @@ was started again, and revision C's, which had begun with thirteen runs, was sto
   revision C's macro, and fails with the mutant (line 0 column 1520: got 0000fff6, expected 0000fff9). The kill is
   narrower than it looks: with the Hann window bin 1 carries half of the DC, so the mutant picks bin 1, and the
   words differ only in the recovery after each zone.
-- Survivor 101 names the step of the shared inverse-FFT step net, and its mutated register is the stage-4
-  twiddle's cosine, loaded in every cycle. The lockstep table index moves only at a step, so the mutant differs
-  only at a step that follows a cycle without one. A frame enters at one bin every two cycles and is followed by
-  two flush frames stepped in every cycle, and each sample j reaches the stage-4 twiddle 69 + j steps after its
-  frame's first, so all 64 real samples pass it during unbroken flush steps. Samples after a gap are flush zeros,
-  or after a core reset data of frames that leave before the first real output and never reach the CORDIC. All 13
-  runs (sign-off's twelve and test=dc_peak) pass with the mutant on stage 4 and on every lockstep twiddle of both lanes, and a shadow assertion found the
-  changed cosine only against zero inputs or those frames.
+- Survivor 101 names the step of the shared inverse-FFT step net, and its mutated register is the stage-4 twiddle's
+  cosine, loaded in every cycle. The lockstep table index moves only at a step, so the mutant differs only at a
+  step that follows a cycle without one. A frame enters at one bin every two cycles and is followed by two flush
+  frames stepped in every cycle, and each sample j reaches the stage-4 twiddle 69 + j steps after its frame's
+  first, so all 64 real samples pass it during unbroken flush steps. Samples after a gap are flush zeros, or after
+  a core reset data of frames that leave before the first real output and never reach the CORDIC. All 13 runs
+  (sign-off's twelve and test=dc_peak) pass with the mutant on stage 4 and on every lockstep twiddle of both lanes,
+  and a shadow assertion found the changed cosine only against zero inputs or those frames.
 - Survivor 107 is bit 39 of lane 0's fft_tag, which is bit 5 of entry 1's sequence number. At two lanes lane 0's
   k-th push has sequence 2k mod 256 and goes to entry k mod 4, and at most one push falls between an entry's push
-  and its pop, so the held bit is bit 5 of s - 2 or s + 2, which equals bit 5 of s for every s that entry 1 holds. A
-  core reset clears the numbers, pointers and entries together, and a cut line still sends all 63 windows. All 13
+  and its pop, so the held bit is bit 5 of s - 2 or s + 2, which equals bit 5 of s for every s that entry 1 holds.
+  A core reset clears the numbers, pointers and entries together, and a cut line still sends all 63 windows. All 13
   runs pass with the mutant in one and in both lanes, and a shadow assertion at every pop of entry 1 found the bit
   equal. At three lanes the argument fails, and no level uses three.
 
