@@ -33,21 +33,21 @@ fap_compact,timed_endpoints,113770
 fap_compact,wire_length_um,7.64063e+06
 fap_eco,bench_latency_cycles,786
 fap_eco,bench_line_cycles,8192
-fap_eco,cell_area_um2,2.96052e+06
-fap_eco,cells_added_resized,201
+fap_eco,cell_area_um2,2.95052e+06
+fap_eco,cells_added_resized,354
 fap_eco,core_area_um2,6.22283e+06
 fap_eco,die_area_um2,6.3327e+06
 fap_eco,excepted_endpoints,1672
 fap_eco,exceptions,8
-fap_eco,hold_slack_ns,0.029815
+fap_eco,hold_slack_ns,0.054741
 fap_eco,max_delays_ns,6.25
 fap_eco,multicycles,3
 fap_eco,period_ns,6.25
-fap_eco,power_mw,123.368
-fap_eco,setup_slack_ns,0.252181
+fap_eco,power_mw,123.906
+fap_eco,setup_slack_ns,0.134578
 fap_eco,synth_cells,123575
 fap_eco,timed_endpoints,113770
-fap_eco,wire_length_um,7.84451e+06
+fap_eco,wire_length_um,7.81028e+06
 fap_low_power,bench_latency_cycles,887
 fap_low_power,bench_line_cycles,8192
 fap_low_power,cell_area_um2,2.72001e+06
