@@ -6,11 +6,12 @@ SG13G2, clocked at 160 MHz, or of 2,874 by 1,983 µm in the compact and low-powe
 ports and their behaviour are in the interface specification, and its function, floorplan and clocking in the
 specification.
 
-The figures are those of run 051, whose six layouts were built from the RTL with the elastic FFT-256 (run 049).
-Revisions A and B and the compact derivative passed their whole sign-offs in run 051, and those of the other
-three levels have not finished. For those levels the slacks, transitions and cell areas are the flow's own reports, which time the flow's
-extraction, and a figure that only sign-off measures is given as release 1.3's, whose layouts were built from the
-earlier RTL.
+The figures are those of run 052. Its six layouts were built from the RTL of run 051 by the flow that gives each
+reset synchronizer a buffer tree of its own (the specification, Reset trees), so every layout figure differs from
+run 051's. Revisions A and B passed their whole sign-offs on their run 052 layouts. For the other levels the
+slacks, transitions and cell areas are the flow's own reports, which time the flow's extraction. A figure that only
+sign-off measures is marked as not yet measured on run 052's layout, and an earlier figure is given only where it
+helps, with the run or release that it comes from.
 
 Revisions
 ---------
@@ -18,14 +19,14 @@ Revisions
 Two revisions ship. Revision B is the one to take for continuous duty beside the furnace, since it holds 60 ps of
 hold uncertainty and 0.8 ns transitions on data nets, where revision A holds 40 ps and 1.2 ns. Revision B is a
 script on revision A's routed layout with no functional change. Its function, ports, pins, outline, macros, clock
-tree and supply grid are those of revision A, so the SoC can take either in the same place with the same
-connections. The compact derivative carries revision B's figures in a die 10% smaller, as a hard macro of its own
-with its own pin positions.
+tree, reset trees and supply grid are those of revision A, so the SoC can take either in the same place with the
+same connections. The compact derivative carries revision B's figures in a die 10% smaller, as a hard macro of
+its own with its own pin positions.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - figure (run 052)
      - revision A
      - revision B
    * - hold uncertainty, data transition limit
@@ -35,26 +36,29 @@ with its own pin positions.
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks
    * - setup slack, slow, func
-     - +0.252 ns
-     - +0.252 ns
+     - +0.135 ns
+     - +0.135 ns
    * - hold slack, fast / slow, func
-     - +0.079 / +0.163 ns
-     - +0.088 / +0.199 ns
+     - +0.038 / +0.079 ns
+     - +0.083 / +0.177 ns
    * - worst data transition, slow
-     - 1.151 ns
-     - 0.723 ns
+     - 0.968 ns
+     - 0.732 ns
    * - cells added / resized / moved
      -
-     - 145 / 56 / 40 of 151,388
+     - 310 / 44 / 24 of 150,532
    * - nets rerouted
      -
-     - 390
+     - 687
    * - cell area
-     - 2,959,014 µm²
-     - 2,960,518 µm²
+     - 2,948,052 µm²
+     - 2,950,525 µm²
 
-The 145 added cells are 127 hold buffers and 18 buffers of the slew repair. The two abstracts differ only in the
-antenna figures of scan_en, whose net the ECO rerouted.
+Both columns are the revisions' whole sign-offs of run 052 but for the changes and rerouted nets, which are the
+ECO's own reports. Revision B passed on its second sign-off. Its first failed only the design check, on a
+thirteenth testbench run that has since moved into a project check. The 310 added cells
+are 295 hold buffers and 15 buffers of the slew repair. The two abstracts differ only in the antenna figures of
+res_data[15], res_data[21] and scan_en, whose wires the ECO changed.
 
 Hand-off views
 --------------
@@ -103,17 +107,17 @@ functional SDC without its driving cells. Revision B's SDC adds constraints/fap_
    * - fap_views.sdc
      - the functional constraints that the timing views were written from
 
-checks/views_readback.sh reads one views folder back as the chip would. It reads the abstract and each Liberty
-with the kit's LEFs, links the netlist against the kit's cells and macros and reads each corner's SPEF onto it,
-links a wrapper around fap_top against the abstract, compares the GDS top cell with the abstract's size, and
-times the results port from the Liberty, the netlist and the database. The views of all six layouts of run 051
-passed it (make check-views).
+checks/views_readback.sh reads one views folder back as the chip would. It reads the abstract and each Liberty with
+the kit's LEFs, links the netlist against the kit's cells and macros and reads each corner's SPEF onto it, links a
+wrapper around fap_top against the abstract, compares the GDS top cell with the abstract's size, and times the
+results port from the Liberty, the netlist and the database. The views of all six layouts of run 052 pass it (make
+check-views).
 
 Pins
 ----
 
 Every signal pin sits on the die edge, and the pins are the same in both revisions (frozen, run 019). Positions
-are the pins' placed locations along the edge in revision A's routed DEF.
+are the pins' placed locations along the edge in revision A's routed DEF of run 052.
 
 .. list-table::
    :header-rows: 1
@@ -166,19 +170,20 @@ the mean insertion delay ahead of the registers that talk to the block.
      - slow
      - fast
    * - clk registers, min / mean / max
-     - 1.652 / 1.789 / 2.202 ns
-     - 0.772 / 0.839 / 1.013 ns
+     - 1.264 / 1.626 / 1.873 ns
+     - 0.579 / 0.744 / 0.846 ns
    * - aclk registers, mean
-     - 1.900 ns
-     - 0.921 ns
+     - 1.805 ns
+     - 0.785 ns
 
-These are the clock report's figures (checks/clock_report.tcl) on revision A's layout of run 051, with the flow's
-own extraction. Sign-off's timing of the same layout puts the mean arrival at 1.954 ns at slow and 0.914 ns at
-fast for the clk registers, and at 2.083 and 0.980 ns for the aclk registers. Revision B adds nothing to the tree,
-and its clock report gave 0.558 ns of clk skew, against 0.549 ns on revision A, and macro clocks 0.254 to 0.453 ns
-ahead of the registers at slow. On both revisions three column memories lead by less than the specification's
-0.3 ns (0.253 to 0.280 ns at slow), which signoff/pending lists. Sign-off's setup and hold of every macro path
-pass on both.
+These are the clock report's figures (checks/clock_report.tcl) on revision A's layout of run 052, with the flow's
+own extraction. The minimum at both corners is the core reset synchronizer's output flop (Reset trees, below).
+Sign-off's timing of the same layout puts the mean arrival at 1.718 ns at slow and 0.786 ns at fast for the clk
+registers, and at 1.855 and 0.802 ns for the aclk registers. Revision B adds nothing to the tree, and its clock
+report matches revision A's within 3 ps. At slow 15 of the 18 macro clock pins lead the mean register arrival by
+0.312 to 0.490 ns. Three lie outside the specification's window of 0.3 to 0.5 ns, which signoff/pending lists.
+The column memories g_column[1] and g_column[2] lead by 0.262 and 0.263 ns, and lane 0's window memory by
+0.509 ns. Sign-off's setup and hold of every path, macro paths included, pass on both revisions.
 
 - ``aclken`` must be high in each clk cycle that ends on a rising edge of the SoC's AXI clock, and low in the
   others. It gates clk into aclk inside the block, and the SoC's AXI clock itself does not enter it.
@@ -186,6 +191,26 @@ pass on both.
   flops on its own clock for assertion and release, so the block enters and leaves reset right after the second
   edge that sees the new level. clk must run while either is low, for at least three cycles. Either may be
   asserted alone, with the outcomes that the interface specification gives.
+
+Reset trees
+~~~~~~~~~~~
+
+Each synchronizer drives the clear pins of its flops through a buffer tree of its own. The SoC should know three
+things of it:
+
+- The reset reaches the block's flops soon after a clk edge and well ahead of the next. On revision A at sign-off
+  the removal checks at the clear pins pass by at least 0.273 ns (fast corner) and the recovery checks by at least
+  4.292 ns (slow corner).
+- The two synchronizer output flops are the earliest registers of clk and aclk, so that their trees finish
+  within the cycle. The core reset's flop is clocked at 1.264 ns at slow, against the mean register arrival
+  of 1.626 ns. The register skew that the clock report counts therefore widens to 0.609 ns at slow on revision A,
+  from 0.549 ns in run 051, and sign-off reads 0.618 ns. The port registers, from which the port budgets count,
+  lie closer. Sign-off puts the farthest of them 0.189 ns from the mean arrival on clk and 0.076 ns on aclk, at
+  slow.
+- At the edge that starts a core reset, res_data[3] can reach its pin 0.123 ns after its output budget at slow
+  (0.119 ns on revision B), on its path through the clear of its port register. res_valid falls in time, with
+  0.295 ns to spare, so the SoC must take res_data only while res_valid is high. These figures are from the
+  project's reset path check, on the flow's extraction.
 
 Timing budgets
 --------------
@@ -230,17 +255,17 @@ They are counted from the mean clock arrival at the block's registers, and every
      -
 
 The classifier takes res_data straight into its threshold compare, so the block drives it from a register at the
-east edge. Both revisions meet every budget at sign-off, with +0.970 ns (A) and +0.900 ns (B) of output setup at
-res_data at slow.
+east edge. Both revisions meet every budget at sign-off, with +0.834 ns of output setup at res_data at slow on
+each.
 
 Timing views at the results port
 --------------------------------
 
 The Liberty's delay arcs leave out the block's 5% OCV derate, while its setup arcs include it. The chip must
 therefore derate the block's delay arcs by its own 5%, as it does its own cells, and add its setup uncertainty to
-the setup arcs. Read without the derate, revision A's slow clock-to-output at res_data is 2.839 ns in place of
-2.981 ns. Note also that the views leave out exceptions with -through or -to, which here are only the two-cycle
-macro reads inside the block.
+the setup arcs. Read without the derate, each clock-to-output below is the figure divided by 1.05. Note also that
+the views leave out exceptions with -through or -to, which here are only the two-cycle macro reads inside the
+block.
 
 The figures below are the chip's view of the block, as the read-back's wrapper session times it. They are read
 from the Liberty tables at an ideal clk edge and at 20 fF on each output, between the tables' load points, with
@@ -251,18 +276,18 @@ must arrive at its pin ahead of a clk edge there, uncertainty included.
 .. list-table::
    :header-rows: 1
 
-   * - figure (views)
+   * - figure (views, run 052)
      - revision A, slow / typ / fast
      - revision B, slow / typ / fast
    * - clock-to-output, res_data (worst bit)
-     - 2.981 / 1.960 / 1.365 ns
-     - 3.042 / 1.991 / 1.381 ns
+     - 2.877 / 1.812 / 1.214 ns
+     - 2.877 / 1.812 / 1.214 ns
    * - clock-to-output, res_valid
-     - 2.861 / 1.888 / 1.318 ns
-     - 2.851 / 1.881 / 1.312 ns
+     - 2.459 / 1.583 / 1.082 ns
+     - 2.459 / 1.583 / 1.082 ns
    * - setup at res_ready
-     - -0.154 / -0.133 / -0.105 ns
-     - -0.148 / -0.127 / -0.100 ns
+     - -0.529 / -0.323 / -0.205 ns
+     - -0.528 / -0.322 / -0.205 ns
 
 Line timing
 -----------
@@ -312,30 +337,30 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps (Pins), which the SoC joins from TopMetal2. The static IR limit
-of 3% a rail is the SoC's total, and the block takes 2% of it (21.6 mV at 1.08 V). Sign-off measured 0.073% on VDD
-on revision A, 0.075% on revision B and 0.061% on VSS on both, with feed points where an assumed SoC TopMetal2
+of 3% a rail is the SoC's total, and the block takes 2% of it (21.6 mV at 1.08 V). On the run 052 layouts of
+both revisions sign-off measured 0.047% on VDD and 0.076% on VSS, with feed points where an assumed SoC TopMetal2
 pattern of straps every 151.2 µm east-west crosses the block's straps. These are 560 points on VDD at y = 75.6 to
 2,041.2 µm and 520 on VSS at y = 151.2 to 1,965.6 µm (signoff/fap_power.toml, generated by flow/power_sources.py).
 The figures hold for that pattern only, and a sparser SoC grid raises the block's drop. The sustained workload
-drew 123.4 mW on both revisions.
+drew 123.9 mW on both revisions.
 
 Scan
 ----
 
 16 chains run on clk, from scan_in[i] to scan_out[i], stitched by placement, with 1,584 or 1,585 flops each
-(25,353 in all, scan flush of both revisions in run 051). scan_en selects shift, at 25 MHz (40 ns), and must be
-low in operation. The four reset synchronizer flops are not on a chain. Setup in shift had 5.787 ns of slack on
-both revisions.
+(25,353 in all). The scan flush passes through every chain on all six layouts of run 052. scan_en selects shift,
+at 25 MHz (40 ns), and must be low in operation. The four reset synchronizer flops are not on a chain. Setup in
+shift had 5.784 ns of slack on both revisions at sign-off.
 
 Fill and rule checks
 --------------------
 
 The GDS carries the kit's filler cells in every free row site but no metal or active fill, so the kit's density
 rules were not run on it. We leave fill to chip integration, where it is drawn over the whole die at once, and the
-chip's density run must cover the block's area. The block's sign-off ran the kit's main DRC deck clean on both
-revisions in run 051 and on all six layouts in release 1.3. The kit's extra rule set has not been run on run 051's
-layouts. On the earlier layouts it ran in runs of its own, 85 minutes on revision A (run 015), 87 on revision B
-(run 023) and 76 on the compact derivative (run 029), and found no marker on any of them.
+chip's density run must cover the block's area. Sign-off ran the kit's main DRC deck clean on the run 052 layouts
+of both revisions. The kit's extra rule set has not been run on the layouts of run 051 or run 052. On the earlier
+layouts it ran in runs of its own, 85 minutes on revision A (run 015), 87 on revision B (run 023) and 76 on the
+compact derivative (run 029), and found no marker on any of them.
 
 Compact derivative
 ------------------
@@ -343,8 +368,8 @@ Compact derivative
 The compact derivative (fap_compact) is the same block in a die 10% smaller, 2,874 by 1,983 µm, with revision
 B's figures: 60 ps of hold uncertainty and 0.8 ns of data transition. Its RTL, function, ports and port budgets
 are those of revisions A and B, and its sign-off configuration is signoff/fap_compact.toml. It is a new layout,
-not an ECO, so its pins, supply straps, tree and insertion delay are its own, and the SoC places it as a hard
-macro of its own.
+not an ECO, so its pins, supply straps, clock and reset trees and insertion delay are its own, and the SoC places
+it as a hard macro of its own.
 
 .. list-table::
    :header-rows: 1
@@ -363,24 +388,26 @@ macro of its own.
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - figure (flow's reports, run 052)
      - compact derivative
    * - setup slack, slow, func
-     - +0.083 ns
+     - +0.395 ns
    * - hold slack at 60 ps, fast / slow, func
-     - +0.038 / +0.173 ns
+     - +0.018 / +0.209 ns
    * - data transitions over 0.8 ns, slow
      - none
    * - cell area
-     - 2,952,332 µm²
-   * - power, test=workload (sign-off)
-     - 122.4 mW
+     - 2,917,123 µm²
+
+The derivative has no whole sign-off of its run 052 layout yet, and its sign-off report still holds run 051's. Its
+sign-off slacks, power, static drop and skews are therefore not measured on run 052's layout. Run 051's layout
+passed with 122.4 mW on the workload.
 
 Pins
 ~~~~
 
 The pins keep revision A's edges, layers, pitch and order, at new positions along the edges. Positions are the
-pins' placed locations in the derivative's routed DEF.
+pins' placed locations in the derivative's routed DEF of run 052.
 
 .. list-table::
    :header-rows: 1
@@ -421,10 +448,8 @@ Clocks
 ~~~~~~
 
 ``clk`` enters at the south edge at x = 1,980.00 µm, where the derivative's tree is rooted. The port budgets and
-timing views count from the mean arrival at its registers, as in revisions A and B. The clock report
-(checks/clock_report.tcl) has not been run on run 051's layout of the derivative, so the figures below are
-release 1.3's, on the derivative's own extraction, which run 024 calibrated against sign-off's. Run 051's
-revision A reads 1.789 ns mean at slow on the same kind of extraction (Clocks and resets).
+timing views count from the mean arrival at its registers, as in revisions A and B. The figures below are the
+clock report's (checks/clock_report.tcl) on the derivative's layout of run 052, with its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -433,31 +458,33 @@ revision A reads 1.789 ns mean at slow on the same kind of extraction (Clocks an
      - slow
      - fast
    * - clk registers, min / mean / max
-     - 1.601 / 1.734 / 1.945 ns
-     - 0.702 / 0.794 / 0.907 ns
+     - 1.061 / 1.862 / 2.109 ns
+     - 0.525 / 0.872 / 1.023 ns
    * - aclk registers, mean
-     - 1.830 ns
-     - 0.828 ns
+     - 1.945 ns
+     - 0.896 ns
    * - macro clocks ahead of the mean register arrival
-     - 0.345 to 0.494 ns
-     - 0.126 to 0.225 ns
+     - 0.335 to 0.458 ns
+     - 0.119 to 0.209 ns
 
-Sign-off measures a register skew of 0.415 ns at slow (release 1.3: 0.344 ns).
+As on revision A, the minimum is the core reset synchronizer's output flop. It leads the mean by more here, so
+the clock report's register skew at slow is 1.047 ns, far wider than on revision A. Sign-off's register and
+port skew have not been measured on run 052's layout of the derivative yet.
 
 The derivative's views, read as those of revisions A and B (Timing views at the results port), give the figures
-below. Its clock-to-output at res_data is 0.34 ns shorter than revision A's at slow:
+below. They pass the read-back, as the other layouts' do.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (views, slow / typ / fast)
+   * - figure (views, run 052, slow / typ / fast)
      - compact derivative
    * - clock-to-output, res_data (worst bit)
-     - 2.637 / 1.715 / 1.179 ns
+     - 2.747 / 1.792 / 1.242 ns
    * - clock-to-output, res_valid
-     - 2.572 / 1.684 / 1.166 ns
+     - 2.661 / 1.743 / 1.212 ns
    * - setup at res_ready
-     - +0.011 / +0.003 / +0.003 ns
+     - -0.538 / -0.353 / -0.242 ns
 
 Budgets, power and differences
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -466,9 +493,9 @@ The port budgets of Timing budgets hold unchanged. The block's share of the IR l
 feed points follow the same assumed SoC pattern of TopMetal2 straps every 151.2 µm: 481 points on VDD at
 y = 75.6 to 1,890.0 µm and 494 on VSS at y = 151.2 to 1,965.6 µm (signoff/fap_compact_power.toml).
 
-Sign-off measures 0.097% of static drop on VDD and 0.117% on VSS on the derivative (run 051), where
-revision A measures 0.073% and 0.060% with the same pattern on its larger die. As
-there, the figures hold for that pattern only.
+The static drop of run 052's layout of the derivative has not been measured yet. On run 051's layout sign-off
+measured 0.097% on VDD and 0.117% on VSS, where revision A's layout of that run measured 0.073% and 0.060% with the
+same pattern on its larger die. As there, the figures hold for that pattern only.
 
 Against revisions A and B the derivative differs in these points, and in no other that the SoC sees:
 
@@ -482,62 +509,51 @@ Low-power derivative
 --------------------
 
 The low-power derivative (fap_low_power) is the compact derivative with a clock tree that ends at the clock
-gates, whose gates of one enable are merged where they lie close and drive only buffers, for 19% less power on the
-workload in release 1.3. Its RTL, netlist, outline, pins, supply straps, feed points and port budgets are the
-compact derivative's, and so is its placement, byte for byte. Its sign-off configuration is
+gates, whose gates of one enable are merged where they lie close and drive only buffers. In release 1.3 this
+gave 19% less power on the workload. Its RTL, netlist, outline, pins, supply straps, feed points and port budgets
+are the compact derivative's, and so is its placement, byte for byte. Its sign-off configuration is
 signoff/fap_low_power.toml, and it is built in build/low_power (``make low-power``). It signed off in run 038 and
 ships in releases 1.2 and 1.3 (runs 039 and 047).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - compact derivative
+   * - figure (run 052)
      - low-power derivative
-   * - setup slack, slow, func
-     - +0.083 ns
-     - +0.402 ns
-   * - hold slack at 60 ps, fast / slow
-     - +0.038 / +0.173 ns
-     - +0.082 / +0.299 ns
-   * - cell area
-     - 2,952,332 µm²
-     - 2,821,149 µm²
-   * - power, test=workload, typical (release 1.3)
-     - 136.2 mW
-     - 110.9 mW
-   * - clock network power (release 1.3)
-     - 49.9 mW
-     - 25.2 mW
-   * - clock latency at slow, sign-off (release 1.3)
-     - 1.825 ns
-     - 2.121 ns
-   * - static IR drop, worst rail (release 1.3)
-     - 0.090%
-     - 0.120%
+   * - setup slack, slow, func (flow)
+     - +0.387 ns
+   * - hold slack at 60 ps, fast / slow (flow)
+     - +0.082 / +0.259 ns
+   * - cell area (flow)
+     - 2,821,837 µm²
+   * - clock gates (clock report)
+     - 1,240, against the compact derivative's 2,815
+   * - clk insertion at slow, min / mean / max (clock report)
+     - 1.083 / 1.988 / 2.255 ns
+   * - clk insertion at fast, min / mean / max (clock report)
+     - 0.498 / 0.877 / 1.072 ns
+   * - macro clocks ahead of the mean register arrival, slow / fast (clock report)
+     - 0.327 to 0.456 ns / 0.118 to 0.179 ns
 
-Against the compact derivative it differs in the clock tree (1,240 clock gates in place of 2,815 in run 051's
-netlists), the insertion delay and so the timing views, and the power. Every gated register sits behind a gate
-and a buffer. The SoC sees the tree as a shift of the Liberty view's clock-to-output and of setup and hold at
-every input. In the views of ``make views-low-power`` (build/low_power/views), read as those of the other
-layouts, the clock-to-output at res_data is 0.031 ns shorter than the compact derivative's at slow and the setup
-at res_ready 0.487 ns lower:
+The low-power derivative has no whole sign-off of its run 052 layout yet either, so its power, clock latency and
+static drop there are not measured.
+
+Against the compact derivative it differs in the clock tree, the insertion delay and so the timing views, and the
+power. Every gated register sits behind a gate and a buffer. The SoC sees the tree as a shift of the Liberty
+view's clock-to-output and of setup and hold at every input. The views of ``make views-low-power``
+(build/low_power/views), read as those of the other layouts, give these figures:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (views, slow / typ / fast)
-     - compact derivative
+   * - figure (views, run 052, slow / typ / fast)
      - low-power derivative
    * - clock-to-output, res_data (worst bit)
-     - 2.637 / 1.715 / 1.179 ns
-     - 2.606 / 1.706 / 1.181 ns
+     - 2.683 / 1.704 / 1.150 ns
    * - clock-to-output, res_valid
-     - 2.572 / 1.684 / 1.166 ns
-     - 2.529 / 1.657 / 1.145 ns
+     - 2.636 / 1.676 / 1.127 ns
    * - setup at res_ready
-     - +0.011 / +0.003 / +0.003 ns
-     - -0.475 / -0.309 / -0.207 ns
+     - -0.487 / -0.276 / -0.157 ns
 
 Spare cells and revision C
 --------------------------
@@ -547,7 +563,7 @@ change made on it with those cells and metal alone. Both have the compact deriva
 straps, feed points and port budgets, and fap_spare's cells, fill and places are revision C's, byte for byte.
 Their sign-off configurations are signoff/fap_spare.toml and signoff/fap_metal_eco.toml, and they are built in
 build/spare and build/revc (``make spare``, ``make metal-eco``). Both signed off in run 043 and ship in release
-1.3 (run 047).
+1.3 (run 047). Neither has a whole sign-off of its run 052 layout yet.
 
 Spare population
 ~~~~~~~~~~~~~~~~
@@ -555,7 +571,7 @@ Spare population
 Spares stand in 73 clusters: 70 on a grid of 10 by 7 over the core, 285 by 280 µm, and three among the aclk
 registers of the AXI slave, register file and memory access unit. Every spare of a kind lies within 350 µm, in x
 plus y, of any point of the rows (largest 308 µm), and every aclk register within 223 µm of an aclk spare flop
-(checks/spare_reach.py on run 051's placed layout).
+(checks/spare_reach.py on run 052's placed layout).
 
 .. list-table::
    :header-rows: 1
@@ -594,9 +610,9 @@ plus y, of any point of the rows (largest 308 µm), and every aclk register with
      - at most eight inputs each
 
 Instances are named spare_CLUSTER_KIND_N (grid clusters c0r0 to c9r6, register-file clusters rf0 to rf2, aclk
-flops spare_rfN_aclk_sdfrbpq_1_N). The logic and tie cells are dont_touch in the database; a change clears it on
-the cells it uses. The spare flops lengthen the 16 scan chains to 1,585 to 1,604 flops (25,505 in all, in run
-051's netlists of both), so the test program of fap_spare and revision C differs from the other layouts'. A spare
+flops spare_rfN_aclk_sdfrbpq_1_N). The logic and tie cells are dont_touch in the database, and a change clears it
+on the cells it uses. The spare flops lengthen the 16 scan chains to 1,585 to 1,604 flops (25,505 in all, in run
+052's netlists of both), so the test program of fap_spare and revision C differs from the other layouts'. A spare
 flop drives only the next scan input until a change uses it.
 
 Revision C
@@ -622,36 +638,31 @@ writing 1 to IRQ_ENABLE bit 3 and reading it back. Nothing else changes at the p
      - enables no_peak into irq, reset 0
      - reads 0, ignores writes
 
-The flow's reports of run 051 give both setup +0.256 ns at slow and hold +0.079 ns at fast. In release 1.3 both
-signed off with 112.7 mW on the workload and a clock latency of 2.239 ns at slow, 0.12 ns more than the low-power
-derivative's. Their register skew was 0.514 ns, against the low-power derivative's 0.410 ns, and the results
-port's registers sat late in the spread, so their timing views at the results port moved by more than the mean
-insertion. In run 051's views of ``make views-spare`` and ``make views-revc``, read as those of the other layouts,
-fap_spare's clock-to-output at res_data is 0.353 ns longer than the low-power derivative's at slow:
+The flow's reports of run 052 give both fap_spare and revision C +0.242 ns of setup at slow and +0.079 ns of hold
+at fast. Their clock reports give a mean clk insertion of 1.941 and 1.938 ns at slow, and macro clocks 0.327 to
+0.489 ns ahead of the mean. The views of ``make views-spare`` and ``make views-revc``, read as those of the other
+layouts, give these figures:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (views, slow / typ / fast)
-     - low-power derivative
+   * - figure (views, run 052, slow / typ / fast)
      - fap_spare
      - revision C
    * - clock-to-output, res_data (worst bit)
-     - 2.606 / 1.706 / 1.181 ns
-     - 2.959 / 1.871 / 1.272 ns
-     - 2.959 / 1.871 / 1.272 ns
+     - 2.781 / 1.815 / 1.253 ns
+     - 2.778 / 1.813 / 1.251 ns
    * - clock-to-output, res_valid
-     - 2.529 / 1.657 / 1.145 ns
-     - 2.858 / 1.811 / 1.235 ns
-     - 2.858 / 1.811 / 1.235 ns
+     - 2.726 / 1.784 / 1.234 ns
+     - 2.724 / 1.782 / 1.233 ns
    * - setup at res_ready
-     - -0.475 / -0.309 / -0.207 ns
-     - -0.560 / -0.312 / -0.189 ns
-     - -0.560 / -0.312 / -0.189 ns
+     - +0.011 / +0.001 / +0.007 ns
+     - +0.013 / +0.003 / +0.009 ns
 
-In release 1.3 the block's own budgets at the results port held at sign-off (output setup +1.025 ns at slow),
-since they count from the tree's mean arrival.
+The block's own budgets at the results port count from the mean register arrival and not from the clk pin, so
+these figures do not show whether the budgets hold. The flow's setup slack above covers them, and sign-off has not
+yet timed them on the run 052 layouts of fap_spare and revision C.
 
-The ECO (flow/metal_eco.tcl) used 29 spares (3 flops, 21 gates and 5 buf_4) and rerouted 67 nets in run 051. Its
-new register inputs have at least +1.278 ns of setup and +0.247 ns of hold at either corner on the flow's
-extraction (build/revc/reports/8_eco_new_paths.txt).
+The ECO (flow/metal_eco.tcl) used 29 spares (3 flops, 21 gates and 5 buf_4) and rerouted 66 nets in run 052,
+with no cell added, moved or resized. Its new register inputs have at least +1.477 ns of setup and +0.238 ns of
+hold at either corner on the flow's extraction (build/revc/reports/8_eco_new_paths.txt).
