@@ -64,22 +64,22 @@ fap_low_power,setup_slack_ns,0.258431
 fap_low_power,synth_cells,118399
 fap_low_power,timed_endpoints,108618
 fap_low_power,wire_length_um,7.12805e+06
-fap_metal_eco,bench_latency_cycles,887
+fap_metal_eco,bench_latency_cycles,786
 fap_metal_eco,bench_line_cycles,8192
-fap_metal_eco,cell_area_um2,2.74847e+06
+fap_metal_eco,cell_area_um2,2.84422e+06
 fap_metal_eco,core_area_um2,5.58746e+06
 fap_metal_eco,die_area_um2,5.69914e+06
 fap_metal_eco,excepted_endpoints,1672
 fap_metal_eco,exceptions,8
-fap_metal_eco,hold_slack_ns,0.045719
+fap_metal_eco,hold_slack_ns,0.071783
 fap_metal_eco,max_delays_ns,6.25
 fap_metal_eco,multicycles,3
 fap_metal_eco,period_ns,6.25
-fap_metal_eco,power_mw,112.664
-fap_metal_eco,setup_slack_ns,0.488356
-fap_metal_eco,synth_cells,117950
-fap_metal_eco,timed_endpoints,109232
-fap_metal_eco,wire_length_um,7.17319e+06
+fap_metal_eco,power_mw,106.734
+fap_metal_eco,setup_slack_ns,0.257343
+fap_metal_eco,synth_cells,123237
+fap_metal_eco,timed_endpoints,111234
+fap_metal_eco,wire_length_um,7.62936e+06
 fap_spare,bench_latency_cycles,887
 fap_spare,bench_line_cycles,8192
 fap_spare,cell_area_um2,2.74847e+06
