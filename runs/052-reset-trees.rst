@@ -67,8 +67,8 @@ Every level passes its closure targets (make check-flow and the -eco, -compact, 
 targets). The hold cells fell from 0.85% to 0.51% of the cell area on revision A, since the reset chains had
 taken hold buffers of their own. The core reset's tree has 383 buffers (two sg13g2_buf_16, the rest sg13g2_buf_8)
 over 2,469 loads at six levels on revision A, and the AXI reset's 34 over 216 at four; the derivatives' trees have
-376 and 35. Repair's crosstalk estimate still gives the 2.2 mm net 0.66 of the supply with the wider spacing. No
-crosstalk analysis of the routed wires was run.
+376 and 35. Repair's crosstalk estimate still gives three long nets of the core tree 0.62 to 0.69 of the supply with the
+wider spacing (0.66 on revision A, 0.69 in revision B's ECO). No crosstalk analysis of the routed wires was run.
 
 Reset paths
 -----------
@@ -138,6 +138,122 @@ clocked at 1.33 ns, its output leaves at 1.66 ns, and the register it clears tak
 own clock edge at 2.0 ns. A reset that reached the clear pins before that edge at slow would reach them ahead of it
 at fast too, where the removal checks forbid it, so a path from a cleared register through a long cone into an
 unreset register has less than a cycle.
+
+Sign-off
+--------
+
+Each level had a whole sign-off with ``--record``, one at a time, in the order revision A, revision B, revision
+C, the low-power derivative, fap_spare and the compact derivative. Revision A's ran beside the layouts, checks
+and helpers' benches, the others beside the views and checks only. Revision C's first run was stopped when
+revision B's showed the bench's thirteenth run (Mutant survivors, below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+     - compact derivative
+     - low-power derivative
+     - fap_spare
+     - revision C
+   * - verdict, checks passed, minutes
+     - PASS, 29, 58
+     - PASS, 30, 45
+     - not run to its end
+     - not run to its end
+     - not run to its end
+     - PASS, 30, 43
+   * - setup at slow, func / shift (ns)
+     - +0.135 / +5.784
+     - +0.135 / +5.784
+     - not run to its end
+     - not run to its end
+     - not run to its end
+     - +0.257 / +5.918
+   * - hold, func at fast / slow, shift at fast (ns)
+     - +0.038 / +0.079, +0.038
+     - +0.083 / +0.177, +0.055
+     - not run to its end
+     - not run to its end
+     - not run to its end
+     - +0.072 / +0.304, +0.084
+   * - worst data transition at slow (ns)
+     - 0.968
+     - 0.732
+     - not run to its end
+     - not run to its end
+     - not run to its end
+     - 0.671
+   * - clock edge at typical (ps)
+     - 113.0
+     - 113.1
+     - not run to its end
+     - not run to its end
+     - not run to its end
+     - 101.1
+   * - power on test=workload (mW)
+     - 123.91
+     - 123.91
+     - not run to its end
+     - not run to its end
+     - not run to its end
+     - 106.73
+   * - of which clock, registers, logic, macros (mW)
+     - 45.68, 59.71, 14.05, 4.48
+     - 45.66, 59.70, 14.06, 4.48
+     - not run to its end
+     - not run to its end
+     - not run to its end
+     - 27.66, 60.34, 14.26, 4.48
+   * - IR drop, VDD / VSS
+     - 0.046% / 0.076%
+     - 0.046% / 0.076%
+     - not run to its end
+     - not run to its end
+     - not run to its end
+     - 0.051% / 0.058%
+   * - clock latency, register skew, port skew at slow (ns)
+     - 1.855, 0.618, 0.212
+     - 1.855, 0.618, 0.213
+     - not run to its end
+     - not run to its end
+     - not run to its end
+     - 1.931, 1.123, 0.162
+   * - cell area (µm²), placed cells
+     - 2,948,052, 150,532
+     - 2,950,525, 150,842
+     - not run to its end
+     - not run to its end
+     - not run to its end
+     - 2,844,221, 152,220
+
+Revision A's run::
+
+    PASS  slack        42 of 42 items passed, 1406 s
+    PASS  macros       19 of 19 items passed, 1866 s
+    PASS  mutants      2 of 2 items passed, 2239 s
+    PASS  drc          3 of 3 items passed, 3451 s
+    SIGNOFF PASS fap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Revision B's second run::
+
+    PASS  frozen       6 of 6 items passed, 1342 s
+    PASS  drc          3 of 3 items passed, 2684 s
+    SIGNOFF PASS fap_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Revision C's run (43 minutes)::
+
+    PASS  slack        42 of 42 items passed, 572 s
+    PASS  frozen       5 of 5 items passed, 1110 s
+    PASS  power        3 of 3 items passed, 1276 s
+    PASS  drc          3 of 3 items passed, 2554 s
+    SIGNOFF PASS fap_metal_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The whole sign-offs of the low-power derivative, fap_spare and the compact derivative were not run to their end:
+the queue was stopped so that the work could land within its session, and they are not signed off here. Their
+layouts pass the flow's closure targets, the equivalence proofs, the project checks but the reset paths' class of
+all paths, and the views read-back.
 
 Project checks
 --------------

@@ -80,3 +80,12 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 051-layouts-signoff,signoff A SIGNOFF PASS,0.252,0.000,0.049,0,0,2959014
 051-layouts-signoff,signoff B SIGNOFF PASS,0.252,0.000,0.030,0,0,2960518
 051-layouts-signoff,signoff compact SIGNOFF PASS,0.167,0.000,0.035,0,0,2952332
+052-reset-trees,route A (reset trees),0.200,0.000,0.041,,0,2948052
+052-reset-trees,route B (ECO),0.200,0.000,0.074,,0,2950525
+052-reset-trees,route compact,0.395,0.000,0.018,,0,2917123
+052-reset-trees,route low-power,0.387,0.000,0.082,,0,2821837
+052-reset-trees,route spare,0.242,0.000,0.079,,0,2844221
+052-reset-trees,route revc (metal ECO; 29 spares; 66 nets),0.242,0.000,0.079,,0,2844221
+052-reset-trees,reset paths six levels (macro +0.734 other clock +1.069 other reset +2.293; all -0.181 to -0.840),,,,,,
+052-reset-trees,signoff A SIGNOFF PASS,0.135,0.000,0.038,0,0,2948052
+052-reset-trees,signoff B SIGNOFF FAIL (design: 13 bench runs of at most 12),,,,,,
