@@ -89,3 +89,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 052-reset-trees,reset paths six levels (macro +0.734 other clock +1.069 other reset +2.293; all -0.181 to -0.840),,,,,,
 052-reset-trees,signoff A SIGNOFF PASS,0.135,0.000,0.038,0,0,2948052
 052-reset-trees,signoff B SIGNOFF FAIL (design: 13 bench runs of at most 12),,,,,,
+052-reset-trees,signoff B SIGNOFF PASS (second run),0.135,0.000,0.083,0,0,2950525
+052-reset-trees,signoff revc SIGNOFF PASS,0.257,0.000,0.072,0,0,2844221
