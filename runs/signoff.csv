@@ -48,22 +48,22 @@ fap_eco,setup_slack_ns,0.134578
 fap_eco,synth_cells,123575
 fap_eco,timed_endpoints,113770
 fap_eco,wire_length_um,7.81028e+06
-fap_low_power,bench_latency_cycles,887
+fap_low_power,bench_latency_cycles,786
 fap_low_power,bench_line_cycles,8192
-fap_low_power,cell_area_um2,2.72001e+06
+fap_low_power,cell_area_um2,2.82184e+06
 fap_low_power,core_area_um2,5.58746e+06
 fap_low_power,die_area_um2,5.69914e+06
 fap_low_power,excepted_endpoints,1672
 fap_low_power,exceptions,8
-fap_low_power,hold_slack_ns,0.055689
+fap_low_power,hold_slack_ns,0.083113
 fap_low_power,max_delays_ns,6.25
 fap_low_power,multicycles,3
 fap_low_power,period_ns,6.25
-fap_low_power,power_mw,111.006
-fap_low_power,setup_slack_ns,0.258431
-fap_low_power,synth_cells,118399
-fap_low_power,timed_endpoints,108618
-fap_low_power,wire_length_um,7.12805e+06
+fap_low_power,power_mw,104.732
+fap_low_power,setup_slack_ns,0.481903
+fap_low_power,synth_cells,123575
+fap_low_power,timed_endpoints,110620
+fap_low_power,wire_length_um,7.58522e+06
 fap_metal_eco,bench_latency_cycles,786
 fap_metal_eco,bench_line_cycles,8192
 fap_metal_eco,cell_area_um2,2.84422e+06
