@@ -8,10 +8,10 @@ specification.
 
 The figures are those of run 052. Its six layouts were built from the RTL of run 051 by the flow that gives each
 reset synchronizer a buffer tree of its own (the specification, Reset trees), so every layout figure differs from
-run 051's. Revisions A and B passed their whole sign-offs on their run 052 layouts. For the other levels the
-slacks, transitions and cell areas are the flow's own reports, which time the flow's extraction. A figure that only
-sign-off measures is marked as not yet measured on run 052's layout, and an earlier figure is given only where it
-helps, with the run or release that it comes from.
+run 051's. Revisions A, B and C and the low-power derivative passed their whole sign-offs on their run 052 layouts.
+For the compact derivative and fap_spare the slacks, transitions and cell areas are the flow's own reports, which
+time the flow's extraction. A figure that only sign-off measures is marked as not yet measured on run 052's layout,
+and an earlier figure is given only where it helps, with the run or release that it comes from.
 
 Revisions
 ---------
@@ -535,8 +535,10 @@ ships in releases 1.2 and 1.3 (runs 039 and 047).
    * - macro clocks ahead of the mean register arrival, slow / fast (clock report)
      - 0.327 to 0.456 ns / 0.118 to 0.179 ns
 
-The low-power derivative has no whole sign-off of its run 052 layout yet either, so its power, clock latency and
-static drop there are not measured.
+The whole sign-off of run 052 passed (SIGNOFF PASS, 29 checks): setup +0.482 ns at slow, hold +0.083 ns at fast and
++0.258 ns at slow, 104.7 mW on the workload (clock 26.6 mW), static drop 0.080% on VDD and 0.067% on VSS, mean
+clock latency 1.972 ns and register skew 1.165 ns at slow (the clock report's earliest register is the core reset
+synchronizer), with 0.108 ns of port-register skew.
 
 Against the compact derivative it differs in the clock tree, the insertion delay and so the timing views, and the
 power. Every gated register sits behind a gate and a buffer. The SoC sees the tree as a shift of the Liberty
@@ -560,10 +562,10 @@ Spare cells and revision C
 
 fap_spare is the low-power derivative with 1,758 spare cells designed in, and revision C (fap_metal_eco) is a
 change made on it with those cells and metal alone. Both have the compact derivative's outline, pins, supply
-straps, feed points and port budgets, and fap_spare's cells, fill and places are revision C's, byte for byte.
-Their sign-off configurations are signoff/fap_spare.toml and signoff/fap_metal_eco.toml, and they are built in
-build/spare and build/revc (``make spare``, ``make metal-eco``). Both signed off in run 043 and ship in release
-1.3 (run 047). Neither has a whole sign-off of its run 052 layout yet.
+straps, feed points and port budgets, and fap_spare's cells, fill and places are revision C's, byte for byte. Their
+sign-off configurations are signoff/fap_spare.toml and signoff/fap_metal_eco.toml, and they are built in
+build/spare and build/revc (``make spare``, ``make metal-eco``). Both signed off in run 043 and ship in release 1.3
+(run 047). Revision C passed its whole sign-off of run 052, and fap_spare's has not been run on its run 052 layout.
 
 Spare population
 ~~~~~~~~~~~~~~~~
@@ -659,9 +661,10 @@ layouts, give these figures:
      - +0.011 / +0.001 / +0.007 ns
      - +0.013 / +0.003 / +0.009 ns
 
-The block's own budgets at the results port count from the mean register arrival and not from the clk pin, so
-these figures do not show whether the budgets hold. The flow's setup slack above covers them, and sign-off has not
-yet timed them on the run 052 layouts of fap_spare and revision C.
+The block's own budgets at the results port count from the mean register arrival and not from the clk pin, so these
+figures do not show whether the budgets hold. Revision C's whole sign-off of run 052 times them (SIGNOFF PASS, 30
+checks): setup +0.257 ns at slow, hold +0.072 ns at fast, 106.7 mW on the workload, static drop 0.051% on VDD and
+0.058% on VSS, and 0.162 ns of port-register skew. For fap_spare the flow's setup slack above stands in.
 
 The ECO (flow/metal_eco.tcl) used 29 spares (3 flops, 21 gates and 5 buf_4) and rerouted 66 nets in run 052,
 with no cell added, moved or resized. Its new register inputs have at least +1.477 ns of setup and +0.238 ns of
