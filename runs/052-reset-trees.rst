@@ -144,7 +144,7 @@ Sign-off
 
 Each level had a whole sign-off with ``--record``, one at a time, in the order revision A, revision B, revision
 C, the low-power derivative, fap_spare and the compact derivative. Revision A's ran beside the layouts, checks
-and helpers' benches, the others beside the views and checks only. Revision C's first run was stopped when
+and bench runs, the others beside the views and checks only. Revision C's first run was stopped when
 revision B's showed the bench's thirteenth run (Mutant survivors, below).
 
 .. list-table::
