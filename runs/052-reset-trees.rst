@@ -142,10 +142,10 @@ unreset register has less than a cycle.
 Sign-off
 --------
 
-Each level had a whole sign-off with ``--record``, one at a time, in the order revision A, revision B, revision
-C, the low-power derivative, fap_spare and the compact derivative. Revision A's ran beside the layouts, checks
-and bench runs, the others beside the views and checks only. Revision C's first run was stopped when
-revision B's showed the bench's thirteenth run (Mutant survivors, below).
+The whole sign-offs with ``--record`` ran one at a time, in the order revision A, revision B, revision C and the
+low-power derivative, with fap_spare and the compact derivative next in the queue. Revision A's ran beside the
+layouts, checks and bench runs, the others beside the views and checks only. Revision C's first run was stopped
+when revision B's showed the bench's thirteenth run (Mutant survivors, below).
 
 .. list-table::
    :header-rows: 1
