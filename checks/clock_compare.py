@@ -17,6 +17,10 @@ LINES = [
     ("aclk", rf"aclk +registers +\d+ +insertion min {NUMBER} mean {NUMBER} max {NUMBER} ns +skew {NUMBER} ns "
              rf"+with derates {NUMBER} ns"),
     ("register", r" +(earliest|latest) +\S.*"),
+    ("clk without early stages", rf" +clk without the \d+ early-clocked synchronizer stages: insertion min {NUMBER} "
+                                 rf"max {NUMBER} ns +skew (?P<skew_rest>{NUMBER}) ns"),
+    ("aclk without early stages", rf" +aclk without the \d+ early-clocked synchronizer stages: insertion min {NUMBER} "
+                                  rf"max {NUMBER} ns +skew {NUMBER} ns"),
     ("aclk offset", rf"aclk branch against clk: mean (?P<aclk_offset>{NUMBER}) ns"),
     ("macro", rf"macro \S+ +latency {NUMBER} ns +early by {NUMBER} ns"),
     ("macro leads", rf"macro clocks early by (?P<lead_min>{NUMBER}) to (?P<lead_max>{NUMBER}) ns \(target .+\)"),
@@ -102,10 +106,11 @@ def table(names, reports):
         figures = [reports[name][corner] for name in names]
         for label, key in (("clk insertion min (ns)", "insertion_min"), ("clk insertion mean (ns)", "insertion_mean"),
                            ("clk insertion max (ns)", "insertion_max"), ("clk register skew (ns)", "skew"),
+                           ("clk register skew without the early-clocked synchronizer stages (ns)", "skew_rest"),
                            ("aclk offset from clk (ns)", "aclk_offset"), ("macro lead min (ns)", "lead_min"),
                            ("macro lead max (ns)", "lead_max"), ("worst clock transition (ns)", "transition"),
                            ("clock report", "verdict")):
-            rows.append((f"{corner}, {label}", [report[key] for report in figures]))
+            rows.append((f"{corner}, {label}", [report.get(key, "not in the report") for report in figures]))
     return rows
 
 

@@ -18,6 +18,7 @@ note "clock report of $database at the $corner corner, parasitics $parasitics"
 set block [ord::get_db_block]
 set groups [dict create clk {} aclk {} macro {}]
 set arrivals [dict create]
+set early_clocked [dict create clk {} aclk {}]
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set early [get_property $pin arrival_min_rise]
     set latest [get_property $pin arrival_max_rise]
@@ -39,6 +40,10 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
         continue
     }
     dict lappend groups [lindex $clocks 0] [list $name $latency]
+    # A reset synchronizer's output stage is clocked early on purpose, by its own buffer (flow/cts.tcl)
+    if {[string match reset_clock_* [get_full_name [get_nets -of_objects $pin]]]} {
+        dict lappend early_clocked [lindex $clocks 0] $name
+    }
 }
 
 proc summary {pins} {
@@ -64,6 +69,17 @@ foreach clock {clk aclk} {
         $clock $count $low $mean $high [expr {$high - $low}] [expr {$spread_high - $spread_low}]]
     note "      earliest $earliest"
     note "      latest   $latest"
+    set early_names [dict get $early_clocked $clock]
+    set rest {}
+    foreach entry $pins {
+        if {[lindex $entry 0] ni $early_names} { lappend rest $entry }
+    }
+    if {[llength $early_names] && [llength $rest]} {
+        lassign [summary $rest] count low mean high earliest latest
+        note [format "      %s without the %d early-clocked synchronizer stages: insertion min %.3f max %.3f ns  skew %.3f ns" \
+            $clock [llength $early_names] $low $high [expr {$high - $low}]]
+        note "      earliest of the rest $earliest"
+    }
 }
 if {[dict exists $means clk] && [dict exists $means aclk]} {
     note [format "aclk branch against clk: mean %+.3f ns" [expr {[dict get $means aclk] - [dict get $means clk]}]]
