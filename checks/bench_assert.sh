@@ -44,9 +44,29 @@ fi
 # BUILD
 # The sign-off bench is built without assertions; this build keeps them, so that the wrappers' read-spacing
 # checks behind the two-cycle macro paths and the tracker's 16-cycle bound run on every bench run.
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2 -j "${THREADS:-4}" \
-    -DFUNCTIONAL "${defines[@]}" --top fap_tb -Mdir "$out/obj" tb/fap_tb.sv "${sources[@]}" tb/sg13g2_slgcp_1.sv \
-    "${macro_models[@]}" > "$out/build.log" 2>&1 || fail "the build failed, see $out/build.log"
+files=(tb/fap_tb.sv "${sources[@]}" tb/sg13g2_slgcp_1.sv "${macro_models[@]}")
+build=(verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -O2
+       -DFUNCTIONAL "${defines[@]}" --top fap_tb "${files[@]}")
+# A build of the unedited RTL is kept under a key of its command and the content of its files, so that every
+# target with the same defines runs the same binary. A build from an edit file stays in OUT_DIR.
+if [ -z "$edit" ]; then
+    key=$({ printf '%s\n' "${build[@]}"; cat "${files[@]}"; } | sha256sum | cut -c1-16)
+    cache=${BENCH_CACHE:-build/bench_obj}
+    obj=$cache/$key
+    mkdir -p "$cache"
+    exec 9> "$obj.lock"
+    flock 9 || fail "cannot lock $obj.lock"
+else
+    obj=$out/obj
+fi
+if [ -x "$obj/Vfap_tb" ]; then
+    echo "built before, from the same command and files: $obj" > "$out/build.log"
+else
+    rm -rf "$obj" "$obj.part"
+    "${build[@]}" -j "${THREADS:-4}" -Mdir "$obj.part" > "$out/build.log" 2>&1 || fail "the build failed, see $out/build.log"
+    mv "$obj.part" "$obj"
+fi
+[ -z "$edit" ] && exec 9>&-
 
 # RUNS
 failed=0
@@ -55,7 +75,7 @@ for run in "${runs[@]}"; do
     number=$((number + 1))
     log=$out/run_$number.log
     read -r -a plusargs <<< "$run"
-    timeout 300 "$out/obj/Vfap_tb" "${plusargs[@]}" +period_ns=6.25 > "$log" 2>&1
+    timeout 300 "$obj/Vfap_tb" "${plusargs[@]}" +period_ns=6.25 > "$log" 2>&1
     status=$?
     last=$(grep -v "^- " "$log" | tail -n 1)
     if [ "$status" -ne 0 ] || grep -q "Assertion failed\|%Error" "$log" || [ "$last" != "BENCH PASS" ]; then

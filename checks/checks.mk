@@ -347,8 +347,9 @@ check-reset-paths-bad:
 
 # BENCH RUNS OUTSIDE SIGN-OFF
 # The top-level testbench on what sign-off's runs leave out: one lane at its rated input, and the latency of
-# windows that a pause follows. Each of these targets builds and judges one case through checks/bench_assert.sh,
-# which passes it only when the simulator exits with 0 and the bench's last line is its pass line. The unit benches
+# windows that a pause follows. Each of these targets judges one case through checks/bench_assert.sh, which passes
+# it only when the simulator exits with 0 and the bench's last line is its pass line, and which builds the bench of
+# the unedited RTL once for every target with the same defines (build/bench_obj). The unit benches
 # of the datapath, which sign-off does not run, follow. BENCH_RTL points every build at another copy of the RTL.
 .PHONY: check-one-lane check-one-lane-bad check-pause-latency check-dc-peak check-dc-peak-bad check-units-datapath
 BENCH_RTL ?= rtl
