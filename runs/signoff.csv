@@ -80,19 +80,19 @@ fap_metal_eco,setup_slack_ns,0.257343
 fap_metal_eco,synth_cells,123237
 fap_metal_eco,timed_endpoints,111234
 fap_metal_eco,wire_length_um,7.62936e+06
-fap_spare,bench_latency_cycles,887
+fap_spare,bench_latency_cycles,786
 fap_spare,bench_line_cycles,8192
-fap_spare,cell_area_um2,2.74847e+06
+fap_spare,cell_area_um2,2.84422e+06
 fap_spare,core_area_um2,5.58746e+06
 fap_spare,die_area_um2,5.69914e+06
 fap_spare,excepted_endpoints,1672
 fap_spare,exceptions,8
-fap_spare,hold_slack_ns,0.045655
+fap_spare,hold_slack_ns,0.071783
 fap_spare,max_delays_ns,6.25
 fap_spare,multicycles,3
 fap_spare,period_ns,6.25
-fap_spare,power_mw,112.66
-fap_spare,setup_slack_ns,0.488355
-fap_spare,synth_cells,118399
-fap_spare,timed_endpoints,109226
-fap_spare,wire_length_um,7.16628e+06
+fap_spare,power_mw,106.727
+fap_spare,setup_slack_ns,0.257067
+fap_spare,synth_cells,123575
+fap_spare,timed_endpoints,111228
+fap_spare,wire_length_um,7.62003e+06
