@@ -565,7 +565,7 @@ change made on it with those cells and metal alone. Both have the compact deriva
 straps, feed points and port budgets, and fap_spare's cells, fill and places are revision C's, byte for byte. Their
 sign-off configurations are signoff/fap_spare.toml and signoff/fap_metal_eco.toml, and they are built in
 build/spare and build/revc (``make spare``, ``make metal-eco``). Both signed off in run 043 and ship in release 1.3
-(run 047). Revision C passed its whole sign-off of run 052, and fap_spare's has not been run on its run 052 layout.
+(run 047). Both passed their whole sign-offs again on the layouts of run 052.
 
 Spare population
 ~~~~~~~~~~~~~~~~
@@ -662,9 +662,10 @@ layouts, give these figures:
      - +0.013 / +0.003 / +0.009 ns
 
 The block's own budgets at the results port count from the mean register arrival and not from the clk pin, so these
-figures do not show whether the budgets hold. Revision C's whole sign-off of run 052 times them (SIGNOFF PASS, 30
-checks): setup +0.257 ns at slow, hold +0.072 ns at fast, 106.7 mW on the workload, static drop 0.051% on VDD and
-0.058% on VSS, and 0.162 ns of port-register skew. For fap_spare the flow's setup slack above stands in.
+figures do not show whether the budgets hold. The whole sign-offs of run 052 time them, and give both levels the
+same figures to the last digit shown: revision C SIGNOFF PASS with 30 checks, fap_spare with 29 (it has no frozen
+check); setup +0.257 ns at slow, hold +0.072 ns at fast, 106.7 mW on the workload, static drop 0.051% on VDD and
+0.058% on VSS, and 0.162 ns of port-register skew.
 
 The ECO (flow/metal_eco.tcl) used 29 spares (3 flops, 21 gates and 5 buf_4) and rerouted 66 nets in run 052,
 with no cell added, moved or resized. Its new register inputs have at least +1.477 ns of setup and +0.238 ns of
