@@ -204,7 +204,8 @@ things of it:
 - The two synchronizer output flops are the earliest registers of clk and aclk, so that their trees finish
   within the cycle. The core reset's flop is clocked at 1.264 ns at slow, against the mean register arrival
   of 1.626 ns. The register skew that the clock report counts therefore widens to 0.609 ns at slow on revision A,
-  from 0.549 ns in run 051, and sign-off reads 0.618 ns. The port registers, from which the port budgets count,
+  from 0.549 ns in run 051, and sign-off reads 0.618 ns; without the two synchronizer flops it is 0.416 ns
+  (run 054). The port registers, from which the port budgets count,
   lie closer. Sign-off puts the farthest of them 0.189 ns from the mean arrival on clk and 0.076 ns on aclk, at
   slow.
 - At the edge that starts a core reset, res_data[3] can reach its pin 0.123 ns after its output budget at slow
@@ -538,7 +539,7 @@ ships in releases 1.2 and 1.3 (runs 039 and 047).
 The whole sign-off of run 052 passed (SIGNOFF PASS, 29 checks): setup +0.482 ns at slow, hold +0.083 ns at fast and
 +0.258 ns at slow, 104.7 mW on the workload (clock 26.6 mW), static drop 0.080% on VDD and 0.067% on VSS, mean
 clock latency 1.972 ns and register skew 1.165 ns at slow (the clock report's earliest register is the core reset
-synchronizer), with 0.108 ns of port-register skew.
+synchronizer, and without it the registers spread over 0.442 ns, run 054), with 0.108 ns of port-register skew.
 
 Against the compact derivative it differs in the clock tree, the insertion delay and so the timing views, and the
 power. Every gated register sits behind a gate and a buffer. The SoC sees the tree as a shift of the Liberty
