@@ -17,20 +17,20 @@ fap,timed_endpoints,113770
 fap,wire_length_um,7.84909e+06
 fap_compact,bench_latency_cycles,786
 fap_compact,bench_line_cycles,8192
-fap_compact,cell_area_um2,2.95233e+06
+fap_compact,cell_area_um2,2.91712e+06
 fap_compact,core_area_um2,5.58746e+06
 fap_compact,die_area_um2,5.69914e+06
 fap_compact,excepted_endpoints,1672
 fap_compact,exceptions,8
-fap_compact,hold_slack_ns,0.034574
+fap_compact,hold_slack_ns,0.020182
 fap_compact,max_delays_ns,6.25
 fap_compact,multicycles,3
 fap_compact,period_ns,6.25
-fap_compact,power_mw,122.368
-fap_compact,setup_slack_ns,0.167282
+fap_compact,power_mw,120.983
+fap_compact,setup_slack_ns,0.471298
 fap_compact,synth_cells,123575
 fap_compact,timed_endpoints,113770
-fap_compact,wire_length_um,7.64063e+06
+fap_compact,wire_length_um,7.66862e+06
 fap_eco,bench_latency_cycles,786
 fap_eco,bench_line_cycles,8192
 fap_eco,cell_area_um2,2.95052e+06
