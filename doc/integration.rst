@@ -400,9 +400,9 @@ it as a hard macro of its own.
    * - cell area
      - 2,917,123 µm²
 
-The derivative has no whole sign-off of its run 052 layout yet, and its sign-off report still holds run 051's. Its
-sign-off slacks, power, static drop and skews are therefore not measured on run 052's layout. Run 051's layout
-passed with 122.4 mW on the workload.
+The whole sign-off of run 052 passed (SIGNOFF PASS, 29 checks): setup +0.471 ns at slow, hold at fast +0.020 ns and
+at slow +0.215 ns, 121.0 mW on the workload (clock 42.6 mW), static drop 0.137% on VDD and 0.077% on VSS, mean
+clock latency 1.944 ns and register skew 1.035 ns at slow, with 0.147 ns of port-register skew.
 
 Pins
 ~~~~
@@ -469,8 +469,8 @@ clock report's (checks/clock_report.tcl) on the derivative's layout of run 052, 
      - 0.119 to 0.209 ns
 
 As on revision A, the minimum is the core reset synchronizer's output flop. It leads the mean by more here, so
-the clock report's register skew at slow is 1.047 ns, far wider than on revision A. Sign-off's register and
-port skew have not been measured on run 052's layout of the derivative yet.
+the clock report's register skew at slow is 1.047 ns, far wider than on revision A, and 0.355 ns without it
+(run 054). Sign-off reads 1.035 ns of register skew and 0.147 ns of port-register skew.
 
 The derivative's views, read as those of revisions A and B (Timing views at the results port), give the figures
 below. They pass the read-back, as the other layouts' do.

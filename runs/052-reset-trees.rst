@@ -142,10 +142,13 @@ unreset register has less than a cycle.
 Sign-off
 --------
 
-The whole sign-offs with ``--record`` ran one at a time, in the order revision A, revision B, revision C and the
-low-power derivative, with fap_spare and the compact derivative next in the queue. Revision A's ran beside the
-layouts, checks and bench runs, the others beside the views and checks only. Revision C's first run was stopped
-when revision B's showed the bench's thirteenth run (Mutant survivors, below).
+Each level had a whole sign-off with ``--record``, one at a time, in the order revision A, revision B, revision
+C, the low-power derivative, fap_spare and the compact derivative. Revision A's ran beside the layouts, checks
+and bench runs, the others beside the views and checks only, but for the last two: fap_spare's ran beside the
+clock reports of run 054 and the extra DRC rules of run 055, and the compact derivative's alone. Revision C's
+first run was stopped when revision B's showed the bench's thirteenth run (Mutant survivors, below). The compact
+derivative's first run was killed by the kernel for want of memory 29 minutes in, after its sdc check, while the
+extra DRC rules ran on revision A beside it (run 055, about 21 GB); it was run again once that had ended.
 
 .. list-table::
    :header-rows: 1
@@ -160,72 +163,72 @@ when revision B's showed the bench's thirteenth run (Mutant survivors, below).
    * - verdict, checks passed, minutes
      - PASS, 29, 58
      - PASS, 30, 45
-     - not run to its end
+     - PASS, 29, 45
      - PASS, 29, 47
-     - not run to its end
+     - PASS, 29, 47
      - PASS, 30, 43
    * - setup at slow, func / shift (ns)
      - +0.135 / +5.784
      - +0.135 / +5.784
-     - not run to its end
+     - +0.471 / +5.915
      - +0.482 / +5.923
-     - not run to its end
+     - +0.257 / +5.918
      - +0.257 / +5.918
    * - hold, func at fast / slow, shift at fast (ns)
      - +0.038 / +0.079, +0.038
      - +0.083 / +0.177, +0.055
-     - not run to its end
+     - +0.020 / +0.215, +0.020
      - +0.083 / +0.258, +0.083
-     - not run to its end
+     - +0.072 / +0.304, +0.084
      - +0.072 / +0.304, +0.084
    * - worst data transition at slow (ns)
      - 0.968
      - 0.732
-     - not run to its end
+     - 0.686
      - 0.677
-     - not run to its end
+     - 0.671
      - 0.671
    * - clock edge at typical (ps)
      - 113.0
      - 113.1
-     - not run to its end
+     - 140.2
      - 99.4
-     - not run to its end
+     - 101.1
      - 101.1
    * - power on test=workload (mW)
      - 123.91
      - 123.91
-     - not run to its end
+     - 120.98
      - 104.73
-     - not run to its end
+     - 106.73
      - 106.73
    * - of which clock, registers, logic, macros (mW)
      - 45.68, 59.71, 14.05, 4.48
      - 45.66, 59.70, 14.06, 4.48
-     - not run to its end
+     - 42.59, 59.51, 14.40, 4.48
      - 26.63, 59.34, 14.29, 4.48
-     - not run to its end
+     - 27.66, 60.34, 14.25, 4.48
      - 27.66, 60.34, 14.26, 4.48
    * - IR drop, VDD / VSS
      - 0.046% / 0.076%
      - 0.046% / 0.076%
-     - not run to its end
+     - 0.137% / 0.077%
      - 0.080% / 0.067%
-     - not run to its end
+     - 0.051% / 0.058%
      - 0.051% / 0.058%
    * - clock latency, register skew, port skew at slow (ns)
      - 1.855, 0.618, 0.212
      - 1.855, 0.618, 0.213
-     - not run to its end
+     - 1.944, 1.035, 0.147
      - 1.972, 1.165, 0.108
-     - not run to its end
+     - 1.934, 1.123, 0.162
      - 1.931, 1.123, 0.162
    * - cell area (µm²), placed cells
      - 2,948,052, 150,532
      - 2,950,525, 150,842
-     - not run to its end
+     - 2,917,123, 151,642
      - 2,821,837, 150,346
-     - not run to its end
+     - 2,844,221, 152,220
      - 2,844,221, 152,220
 
 Revision A's run::
@@ -257,10 +260,19 @@ The low-power derivative's run (47 minutes)::
     PASS  drc          3 of 3 items passed, 2833 s
     SIGNOFF PASS fap_low_power: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The whole sign-offs of fap_spare and the compact derivative were not run to their end: the queue was stopped so
-that the work could land within its session, and they are not signed off here. Their layouts pass the flow's
-closure targets, the equivalence proofs, the project checks but the reset paths' class of all paths, and the views
-read-back.
+fap_spare's run (47 minutes)::
+
+    PASS  slack        42 of 42 items passed, 724 s
+    PASS  power        3 of 3 items passed, 1527 s
+    PASS  drc          3 of 3 items passed, 2794 s
+    SIGNOFF PASS fap_spare: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The compact derivative's run (45 minutes)::
+
+    PASS  slack        42 of 42 items passed, 630 s
+    PASS  power        3 of 3 items passed, 1503 s
+    PASS  drc          3 of 3 items passed, 2676 s
+    SIGNOFF PASS fap_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Project checks
 --------------
