@@ -95,3 +95,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 053-ci-clean-clone,ci 92117d4 alone (52 of 52 in 45 min),,,,,,
 054-register-skew,clock report of run 052 layouts: skew without the early stage 0.414 to 0.443 ns slow,,,,,,
 055-extra-drc-revision-a,extra DRC rules on revision A of run 052: 862 rules 0 markers (169 min),,,,,0,
+056-ci-clean-clone,ci 71f22b2 alone (52 of 52 in 43 min),,,,,,
