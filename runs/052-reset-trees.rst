@@ -142,13 +142,15 @@ unreset register has less than a cycle.
 Sign-off
 --------
 
-Each level had a whole sign-off with ``--record``, one at a time, in the order revision A, revision B, revision
-C, the low-power derivative, fap_spare and the compact derivative. Revision A's ran beside the layouts, checks
-and bench runs, the others beside the views and checks only, but for the last two: fap_spare's ran beside the
-clock reports of run 054 and the extra DRC rules of run 055, and the compact derivative's alone. Revision C's
-first run was stopped when revision B's showed the bench's thirteenth run (Mutant survivors, below). The compact
-derivative's first run was killed by the kernel for want of memory 29 minutes in, after its sdc check, while the
-extra DRC rules ran on revision A beside it (run 055, about 21 GB); it was run again once that had ended.
+Each level had a whole sign-off with ``--record``, one at a time, in the order revision A, revision B, revision C,
+the low-power derivative, fap_spare and the compact derivative. Revision A's ran beside the layouts, checks and
+bench runs, the others beside the views and checks only, but for the last two: fap_spare's beside the clock reports
+of run 054 and bench runs, and the compact derivative's as below. Revision C's first run was stopped when revision
+B's showed the bench's thirteenth run (Mutant survivors, below). The compact derivative's sign-off was killed by
+the kernel for want of memory twice while the extra DRC rules ran on revision A beside it (run 055): 29 minutes in,
+after its sdc check, with the rules' parts holding about 21 GB, and 24 minutes in, after its power check, with
+their last part holding 13 GB. Its third run began with the DRC run made the kernel's first victim, ran alone once
+that had ended 14 minutes later, and passed.
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@ Density was not checked, since the block has no metal fill (doc/integration.rst,
 
 The run took 2 hours 49 minutes (GNU time 2:49:24, at most 9.0 GB in one process), against 85 minutes for
 release 1.0's revision A (run 015). The extra set's first part ran from the start to the end; the other eight
-parts had ended by 116 minutes. The compact derivative's sign-off ran beside it in its first 20 minutes and in
+parts had ended by 125 minutes. The compact derivative's sign-off ran beside it in its first 29 minutes and in
 most of its last 45; the cause of the longer run was not looked into further.
 
 The run also showed that it must not share the machine with a whole sign-off: its parts held about 21 GB
