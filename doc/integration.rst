@@ -205,9 +205,8 @@ things of it:
   within the cycle. The core reset's flop is clocked at 1.264 ns at slow, against the mean register arrival
   of 1.626 ns. The register skew that the clock report counts therefore widens to 0.609 ns at slow on revision A,
   from 0.549 ns in run 051, and sign-off reads 0.618 ns; without the two synchronizer flops it is 0.416 ns
-  (run 054). The port registers, from which the port budgets count,
-  lie closer. Sign-off puts the farthest of them 0.189 ns from the mean arrival on clk and 0.076 ns on aclk, at
-  slow.
+  (run 054). The port registers, from which the port budgets count, lie closer. Sign-off puts the farthest of
+  them 0.189 ns from the mean arrival on clk and 0.076 ns on aclk, at slow.
 - At the edge that starts a core reset, res_data[3] can reach its pin 0.123 ns after its output budget at slow
   (0.119 ns on revision B), on its path through the clear of its port register. res_valid falls in time, with
   0.295 ns to spare, so the SoC must take res_data only while res_valid is high. These figures are from the

@@ -92,6 +92,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 052-reset-trees,signoff B SIGNOFF PASS (second run),0.135,0.000,0.083,0,0,2950525
 052-reset-trees,signoff revc SIGNOFF PASS,0.257,0.000,0.072,0,0,2844221
 052-reset-trees,signoff low-power SIGNOFF PASS,0.482,0.000,0.083,0,0,2821837
+052-reset-trees,signoff spare SIGNOFF PASS,0.257,0.000,0.072,0,0,2844221
+052-reset-trees,signoff compact killed for memory twice beside run 055 (not run to its end),,,,,,
+052-reset-trees,signoff compact SIGNOFF PASS (third run),0.471,0.000,0.020,0,0,2917123
 053-ci-clean-clone,ci 92117d4 alone (52 of 52 in 45 min),,,,,,
 054-register-skew,clock report of run 052 layouts: skew without the early stage 0.414 to 0.443 ns slow,,,,,,
 055-extra-drc-revision-a,extra DRC rules on revision A of run 052: 862 rules 0 markers (169 min),,,,,0,
